@@ -1,0 +1,13 @@
+# cowes-gemv build: simulation, protocol models, flow stages, sign-off and hand-off views
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include mk/sources.mk
+include $(wildcard mk/sim.mk mk/model.mk mk/flow.mk mk/top.mk mk/signoff.mk)
+
+.PHONY: help
+help:
+	@echo "make ci        what CI runs (bench, mutants, lane_bank through placement, early sign-off, floorplan check)"
+	@echo "make bench     build and run every bench run on the RTL"
+	@echo "make model     Murphi protocol models (needs rumur)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"

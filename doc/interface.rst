@@ -1,0 +1,173 @@
+Interface of cowes-gemv
+=======================
+
+cowes-gemv is seen from outside through two AXI4-Stream ports on ``core_clk``, one AXI4 read master on ``noc_clk``, two resets and the scan pins. All activations and configuration arrive in-band on the activation stream. There are no other software-visible registers.
+
+Top ports
+---------
+
+===========================  =====  =====  ===========================================================
+port                         dir    width  meaning
+===========================  =====  =====  ===========================================================
+``core_clk``                 in     1      850 MHz core clock, southwest corner
+``core_rst_n``               in     1      core reset, active low, asynchronous assertion
+``noc_clk``                  in     1      800 MHz AXI clock, asynchronous to ``core_clk``
+``noc_rst_n``                in     1      AXI reset, active low, asynchronous assertion
+``s_axis_act_tvalid``        in     1      activation or configuration beat valid
+``s_axis_act_tready``        out    1      beat accepted when high with valid
+``s_axis_act_tdata``         in     512    32 BF16 activations, or a configuration packet
+``s_axis_act_tdest``         in     3      lane
+``s_axis_act_tuser``         in     1      1 marks a configuration beat
+``m_axis_delta_tvalid``      out    1      delta beat valid
+``m_axis_delta_tready``      in     1      downstream ready
+``m_axis_delta_tdata``       out    256    16 BF16 deltas
+``m_axis_delta_tdest``       out    3      lane that produced the beat
+``m_axis_delta_tlast``       out    1      last beat of the lane's token
+``m_axis_delta_tuser``       out    1      1 marks a statistics beat
+``m_axi_arvalid``            out    1      read address valid
+``m_axi_arready``            in     1      read address ready
+``m_axi_araddr``             out    40     byte address of a 64-byte block
+``m_axi_arlen``              out    8      always 1 (two beats)
+``m_axi_arsize``             out    3      always 5 (32 bytes)
+``m_axi_arburst``            out    2      always 1 (INCR)
+``m_axi_rvalid``             in     1      read data valid
+``m_axi_rready``             out    1      read data ready
+``m_axi_rdata``              in     256    read data
+``m_axi_rresp``              in     2      read response
+``m_axi_rlast``              in     1      last beat of a burst
+``test_mode``                in     1      1 in every test mode (bypasses reset synchronizers, enables clock gates)
+``scan_en``                  in     1      scan shift enable
+``scan_in``                  in     5      chains 0 to 3 on ``core_clk``, chain 4 on ``noc_clk``
+``scan_out``                 out    5      chain outputs
+===========================  =====  =====  ===========================================================
+
+Both streams and the AXI4 port are registered next to their pins. ``s_axis_act_tready``, ``m_axis_delta_tvalid``, ``m_axi_arvalid`` and ``m_axi_rready`` are driven low from the edge at which the reset of their domain asserts (``core_rst_n`` for the streams, ``noc_rst_n`` for the AXI4 port) until the logic behind them has left reset.
+
+Addresses
+---------
+
+Adapter weights live in a 64 GiB window of host memory. A weight address inside the window is a 36-bit byte offset. The four high bits of the 40-bit AXI address come from the window register.
+
+=================  ==============  =====================================================
+field              offset bits     use
+=================  ==============  =====================================================
+byte in row        [2:0]           always 0, a row is 64 bits
+row in block       [5:3]           data SRAM ``row[1:0]``, word bit ``row[2]``
+bank               [8:6]           consecutive blocks go to consecutive banks
+set                [13:9]          32 sets
+tag                [35:14]         22 bits
+=================  ==============  =====================================================
+
+Inside the design a row is named by its 33-bit row address ``offset[35:3]`` and a block by its 30-bit block address ``offset[35:6]``.
+
+Configuration packets
+---------------------
+
+A beat with ``s_axis_act_tuser`` = 1 is a configuration packet. Only its low 192 bits are read. The opcode is ``tdata[3:0]``.
+
+=======  ===================  ================================================================
+opcode   name                 effect
+=======  ===================  ================================================================
+1        token configuration  loads the pending configuration set of lane ``tdest``
+2        window               sets the window register and invalidates the whole cache
+3        statistics           lane ``tdest`` sends one statistics beat on the delta stream
+other    none                 the beat is accepted and discarded
+=======  ===================  ================================================================
+
+Token configuration fields:
+
+==============  ===========  =================================================================
+field           bits         meaning
+==============  ===========  =================================================================
+opcode          [3:0]        1
+group           [10:8]       start group number
+members         [23:16]      lanes of the start group, one bit per lane (the lane itself is always a member)
+scale           [31:24]      signed power of two applied to every delta (two's complement, -128 to 127)
+input length    [42:32]      elements of the activation vector, a multiple of 64 from 64 to 1,024
+output length   [53:43]      elements of the delta vector, a multiple of 16 from 16 to 1,024
+A base          [96:64]      row address of the first down-projection row
+B base          [160:128]    row address of the first up-projection row
+==============  ===========  =================================================================
+
+Window fields: opcode 2 in ``[3:0]``, the four high AXI address bits in ``[7:4]``. A window packet is held in the ingress register (so the stream stalls) until every lane is idle with no request in flight and the miss handler is empty. The register is then written, every bank invalidates its 32 tag rows, and no request is granted until the invalidation has finished. A window packet with an unchanged value is the way to flush the cache after host memory under a cached block has changed.
+
+A statistics packet is passed to the lane in order with its other packets and beats. The lane answers with one beat on the delta stream with ``tuser`` and ``tlast`` set, after any delta beat it has already started, and then clears its hit latency field.
+
+=====================  ===========  ==============================================================================
+field                  bits         meaning
+=====================  ===========  ==============================================================================
+down-projection        [31:0]       cycles of the lane's last finished down-projection, from the return of its first row to the return of its last row, both counted
+hit latency            [47:32]      longest time in cycles from a request leaving the lane's request register to its hit return entering the lane's return register, since the last statistics beat
+misses                 [63:48]      miss returns taken since the last statistics beat, saturating
+tokens                 [95:64]      tokens finished since reset
+=====================  ===========  ==============================================================================
+
+A token configuration for a lane whose pending set is full waits in the ingress register, which stalls the stream for every lane.
+
+Activation beats
+----------------
+
+A beat with ``s_axis_act_tuser`` = 0 carries 32 BF16 elements of lane ``tdest``'s next token, element ``i`` of the beat in ``tdata[16*i+15:16*i]``. A token's activations are ``input length / 32`` beats in element order. They may be sent before, during or after the previous token of the same lane, but only after the token's configuration packet. Each lane buffers two 64-element slices. A beat for a lane whose buffer is full waits in the ingress register and stalls the stream for every lane.
+
+For merged reads, lanes of one start group should receive their slices interleaved, so that each has its first slice early. A stream that sends one lane's whole token before the next lane's still completes, because a lane that blocks the ingress while it waits for its group is started alone (see Start groups).
+
+Delta beats
+-----------
+
+Each lane produces ``output length / 16`` beats per token. Beat ``j`` carries deltas ``16*j`` to ``16*j+15``, delta ``i`` of the beat in ``tdata[16*i+15:16*i]``, with ``tdest`` set to the lane and ``tlast`` on the token's final beat. Beats of one lane leave in order. The order between lanes is free. The stream may be held off by ``m_axis_delta_tready`` for any time, and the lanes then stall.
+
+Start groups
+------------
+
+Lanes of one start group begin their down-projection in the same cycle, so their reads of a shared adapter merge. A lane is armed when it is idle, its pending set is full and the first 64-element slice of that token is in its buffer. An armed lane starts in the first cycle in which every other lane named in its members field is armed with the same group number, or has been started alone since it was last armed. Starting copies the pending set into the active set and empties the pending set.
+
+A lane is started alone when the ingress register holds a beat for it that it cannot take and it is armed but its group is incomplete. This avoids a deadlock when whole tokens are sent one lane after another, at the cost of merging.
+
+Data formats and arithmetic
+---------------------------
+
+A row is 64 bits holding four BF16 weights, weight ``c`` in bits ``[16*c+15:16*c]``.
+
+Down-projection over an input of length ``L`` reads ``4*L`` rows from ``A base``. Row ``n`` holds ``A[4*g+c][k]`` for ``c`` = 0 to 3, with ``g = n mod 4`` and ``k = n / 4``. Weight ``c`` times ``x[k]`` is added into accumulator ``4*g+c``.
+
+Up-projection over an output of length ``M`` reads ``4*M`` rows from ``B base``, in blocks of 64 rows that produce 16 deltas each. Row ``n`` of block ``b`` holds ``B[16*b+4*g+c][r]`` with ``g = n mod 4`` and ``r = n / 4`` (``n`` from 0 to 63). Weight ``c`` times ``h[r]`` is added into accumulator ``4*g+c``, and accumulator ``j`` gives delta ``16*b+j``.
+
+Arithmetic is defined bit for bit:
+
+* Subnormal BF16 and FP32 inputs are taken as zero of the same sign, and a subnormal result is replaced by zero of the same sign.
+* A product of two BF16 values is exact in FP32. Its exponent range is then applied: below ``2**-126`` in magnitude it becomes zero, at ``2**128`` or above infinity.
+* Accumulators start at +0. Each addition is IEEE 754 binary32 addition with round to nearest even, in row order for each accumulator. A sum of exactly zero from operands of opposite sign is +0.
+* ``h[r]`` is accumulator ``r`` after the down-projection, rounded to BF16 to nearest even.
+* Delta ``i`` is its accumulator times ``2**scale`` (exact, then the exponent range rule above), rounded to BF16 to nearest even. A rounding that carries past the largest finite value gives infinity.
+* Any NaN operand, and infinity minus infinity, gives the canonical NaN (FP32 ``0x7FC00000``, BF16 ``0x7FC0``). Zero times infinity is a NaN.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``noc_clk`` are asynchronous. Each reset is asserted asynchronously and released synchronously inside its own domain. Inside the other domain each reset is seen only through a synchronizer with two further register stages, so that its assertion is never a raw asynchronous event there.
+
+=================  ==============================================================================================
+event              outcome
+=================  ==============================================================================================
+``core_rst_n`` low  Lanes, request queues, arbiters, miss handler and ingress and egress registers clear. Pending and active configurations are lost. Every bank then invalidates its 32 tag rows, and the activation stream is not ready until that has finished (about 40 cycles after the release). The AXI side finishes and discards every burst still owed for reads issued before the reset, and issues no new read until they have all arrived.
+``noc_rst_n`` low   The AXI side clears, and reads outstanding in the NoC are lost. ``m_axi_arvalid`` and ``m_axi_rready`` are low from the asserting edge. Once both domains are out of reset, the miss handler reissues the read of every entry that has not yet received both beats of its block, and discards a single beat already received. Entries that hold both beats finish normally. Lanes see only a longer miss.
+both low            As ``core_rst_n`` alone, with nothing owed.
+=================  ==============================================================================================
+
+Either reset holds both halves of both clock-crossing FIFOs in reset until both domains have left reset.
+
+Concurrent requests
+-------------------
+
+==================================================  =============================================================================================
+case                                                outcome
+==================================================  =============================================================================================
+two lanes request the same row of one bank           one bank read, returned to both in the same cycle (merged read)
+two lanes request different rows of one bank         the round-robin winner is served, the other waits at its queue head
+a miss in a block whose fill is in progress          the lane joins the fill's entry and is woken with the others
+a miss in a block whose final tag write has issued   the lane is woken at once and replays
+a miss of a lane that is already waiting             discarded (younger misses of the same epoch)
+a read and a fill of the same block                  the read misses until the tag is set valid, then hits
+two configuration packets for one lane               the second waits in the ingress until the first has started
+a window packet while lanes are busy                 waits in the ingress until every lane is idle and every fill has finished
+==================================================  =============================================================================================
