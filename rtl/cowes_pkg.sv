@@ -1,6 +1,8 @@
 // Shared sizes, command codes and field positions of cowes-gemv.
 package cowes_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // SIZES
   localparam int LANES = 8;
   localparam int BANKS = 8;
@@ -18,6 +20,10 @@ package cowes_pkg;
   localparam int SET_W = 5;
   localparam int WINDOW_W = 4;      // AXI address [39:36]
   localparam int AXI_ADDR_W = 40;
+  localparam int DATA_W = 64;       // one row
+  localparam int ROW_BANK_LSB = 3;  // row address fields
+  localparam int ROW_SET_LSB = 6;
+  localparam int ROW_TAG_LSB = 11;
 
   // BANK COMMANDS
   localparam logic [2:0] OP_LOOKUP = 3'd1;
@@ -38,5 +44,7 @@ package cowes_pkg;
 
   localparam int SWEEP_CYCLES = 32;
   localparam int SWEEP_HOLDOFF = 34;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
