@@ -54,6 +54,7 @@ port                dir   width  edge        meaning
 ``delta_grant``     in    1      outer       send the beat (one-cycle pulse)
 ``delta_valid``     out   1      outer       a delta word
 ``delta_last``      out   1      outer       the word belongs to the token's last beat
+``delta_stats``     out   1      outer       the word belongs to a statistics beat
 ``delta_data``      out   64     outer       four BF16 deltas
 ``wake_valid``      in    1      outer       the lane's miss has been served (one-cycle pulse)
 ``fill_data``       in    64     outer       fill row, captured on the same edge as its FILL command
@@ -69,7 +70,7 @@ port                dir   width  edge        meaning
 ``rd_data``         out   64     inner       row, miss record or allocation result
 ==================  ====  =====  ==========  ================================================================
 
-Activation link words for one lane: a configuration is three words with ``act_config`` set, the low three 64-bit words of the packet in order, and the pending set loads on the third. An activation beat is eight words without ``act_config``, word ``j`` holding elements ``4*j`` to ``4*j+3``. The ingress starts a beat for a lane only when that lane's ``act_ready`` is high, and sends its eight words in eight consecutive cycles. ``act_ready`` must already count a beat whose first word arrived in the previous cycle.
+Activation link words for one lane: a statistics packet is its low word alone with ``act_config`` set, and a token configuration is three words with ``act_config`` set, the low three 64-bit words of the packet in order, and the pending set loads on the third. An activation beat is eight words without ``act_config``, word ``j`` holding elements ``4*j`` to ``4*j+3``. The ingress starts a beat for a lane only when that lane's ``act_ready`` is high, and sends its eight words in eight consecutive cycles. ``act_ready`` must already count a beat whose first word arrived in the previous cycle.
 
 Delta words: after a ``delta_grant`` pulse the lane sends the four words of its beat in the next four cycles with ``delta_valid`` high, word ``j`` holding deltas ``4*j`` to ``4*j+3``, and drops ``delta_request`` with the first word. The egress does not grant the same lane again within six cycles of a grant.
 
@@ -81,6 +82,8 @@ A lane holds a pending and an active configuration set. ``act_start`` copies the
 Returns arrive in request order. The multiply-accumulate stage consumes one buffered row per cycle when the slice that holds its ``x[k]`` is present. The FP32 adder is four stages deep with no bypass, and accumulator group ``n mod 4`` takes row ``n``, so each accumulator is revisited every four rows. With ``COLUMNS`` = 3 the four products of each row are taken three per cycle in row order, product ``3*m+j`` in cycle ``m`` going to accumulator ``(3*m+j) mod 16``, and rows are consumed at three per four cycles.
 
 After the last down-projection row the lane waits for the adders to drain, rounds the sixteen accumulators to ``h``, clears them and issues the up-projection rows. After each 64 up-projection rows it drains the adders, scales and rounds the sixteen accumulators into the delta register and raises ``delta_request``. A slice is released when its last row has been consumed. A token ends when its last delta beat has been sent, and the lane is then idle.
+
+Statistics. A statistics word sets a request that is granted like a delta beat, after the delta register if both wait. The lane pairs each return with its request through a FIFO of 12-bit issue stamps, since every request returns exactly once and in order, and keeps the longest hit latency, the miss count, the token count and the length of the last down-projection, counted from the return register.
 
 Replay. Every request carries the lane's replay epoch. A return whose epoch differs from the lane's current one is dropped and frees its credit. On a miss return of the current epoch the lane flips its epoch, stops issuing, sets its next request and next expected return to the missed row, and waits for ``wake_valid``. A wake that arrives before the miss return is remembered. After the wake the lane reissues from the missed row.
 

@@ -41,6 +41,7 @@ package cowes_pkg;
   // CONFIGURATION OPCODES
   localparam logic [3:0] CFG_TOKEN = 4'd1;
   localparam logic [3:0] CFG_WINDOW = 4'd2;
+  localparam logic [3:0] CFG_STATS = 4'd3;
 
   localparam int SWEEP_CYCLES = 32;
   localparam int SWEEP_HOLDOFF = 34;

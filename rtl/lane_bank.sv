@@ -36,6 +36,7 @@ module lane_bank
   input  logic               delta_grant,
   output logic               delta_valid,
   output logic               delta_last,
+  output logic               delta_stats,
   output logic [63:0]        delta_data,
 
   input  logic               wake_valid,
@@ -79,6 +80,7 @@ module lane_bank
     .delta_grant   (delta_grant),
     .delta_valid   (delta_valid),
     .delta_last    (delta_last),
+    .delta_stats   (delta_stats),
     .delta_data    (delta_data),
     .wake_valid    (wake_valid)
   );
