@@ -138,3 +138,21 @@ Second review
      - serious
      - A member mask in each token configuration, membership ending at the group's start.
      - bench ``whole_tokens``, ``workload``
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A second ALLOC to a bank issued before the first one's result is back has no lock on the way just chosen, picks the same invalid way, and a later lookup of the second block hits the first block's rows.
+     - serious
+     - A bank takes no ALLOC until its previous ALLOC's result has reached the miss handler.
+     - ``make model`` (pipeline model, and its variant without the rule must fail)

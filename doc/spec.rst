@@ -147,13 +147,13 @@ For each lane of an accepted record, the miss handler:
 
 An entry runs these steps, one bank operation at a time, and a bank has at most one tag read-modify-write in flight:
 
-#. ALLOC with the lock mask of every way of that bank and set that another entry holds, then TAGWRITE two cycles later. Present: wake the lanes and hold the way. None eligible: retry later. Victim: the way is now invalid with the new tag.
+#. ALLOC with the lock mask of every way of that bank and set that another entry holds, then TAGWRITE two cycles later. A bank takes no further ALLOC until the result of its previous one has reached the miss handler, so that the way just chosen is in the next lock mask. Present: wake the lanes and hold the way. None eligible: retry later. Victim: the way is now invalid with the new tag.
 #. Issue the AXI read (two beats of 256 bits) through the AR FIFO. Reads return in issue order.
 #. Write the eight rows with eight FILL commands, rows 0 to 3 from the first beat and 4 to 7 from the second.
 #. FINAL and TAGWRITE two cycles later set the way valid, then the waiting lanes are woken.
 #. Hold: the entry keeps its way locked until every woken lane has been granted a request of its new epoch. A lane's first request after its wake is the missed row, so the block is read before it can be chosen as a victim again.
 
-An AXI response other than OKAY sends the entry back to step 2.
+An AXI response other than OKAY sends the entry back to step 2 once both beats of the burst have arrived. A lane whose record arrives between an entry's FINAL and its TAGWRITE joins the entry, and from the TAGWRITE on it is woken at once and joins the hold. A hold ends when the lane is granted with the epoch that the collector now expects of it. The protocol models and what they found are described in doc/protocol_models.rst.
 
 Clocks and resets
 -----------------
