@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include mk/sources.mk
-include $(wildcard mk/sim.mk mk/model.mk mk/flow.mk mk/top.mk mk/signoff.mk)
+include $(wildcard mk/sim.mk mk/model.mk mk/flow.mk mk/top.mk mk/checks.mk mk/signoff.mk mk/ci.mk)
 
 .PHONY: help
 help:
