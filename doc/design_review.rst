@@ -19,12 +19,12 @@ First review
      - Cold lanes report two misses each before they see the first, so eight lanes overflow eight miss entries or a stale entry wakes a lane early.
      - serious
      - One-bit replay epoch on every request. The miss collector accepts only misses of a lane's expected epoch and drops returns of an old epoch.
-     - message model, bench ``cold_start``
+     - message model, bench ``cold``
    * - R2
      - Two tag read-modify-writes overlap on one single-port tag word and the second restores a valid bit the first cleared, or a busy bank never offers a free slot.
      - serious
      - Reserved read and write slots for every read-modify-write, the write exactly two slots after the read, at most one in flight per bank.
-     - pipeline model, bench ``set_fills``
+     - pipeline model, bench ``alias``
    * - R3
      - A reset of one domain alone leaves the FIFO pointers out of step, so stale beats are taken as fill data and finished reads are issued again.
      - serious
@@ -44,7 +44,7 @@ First review
      - The next token's configuration overwrites the running token.
      - serious
      - Pending and active configuration sets, the pending set copied at token start, a further configuration held in the ingress.
-     - bench ``token_switch``
+     - bench ``back_to_back``
    * - R7
      - Lanes started 16 cycles apart never merge and both bench figures fail.
      - serious
@@ -68,7 +68,7 @@ First review
    * - R11
      - The middle channel and the bands lack routing tracks.
      - serious
-     - Requests at the outer edge, miss records on the bank output, 32 um bands, cuts at most 80% of usable tracks, 576 x 282 um die.
+     - Requests at the outer edge, miss records on the bank output, 32 um bands, cuts at most 80% of usable tracks, a die of about 2:1 (576 x 282 um in the plan, 621 x 301 um once the partition was sized from its trial synthesis).
      - top floorplan script's cut counts, global route of the top
    * - R12
      - The skew budget leaves no room for OCV.
@@ -117,12 +117,12 @@ Second review
      - Whole tokens sent one lane after another fill the first lane's buffer, and the stalled stream keeps the second lane from ever arming, so neither starts.
      - serious
      - A lane that blocks the ingress while its group is incomplete is started alone and counts as started for the others.
-     - bench ``whole_tokens``
+     - bench ``serial``
    * - S2
      - Cached rows survive a change of the window register or a reload of host memory and give wrong weights.
      - serious
      - A window packet waits until lanes and fills are idle, then every bank invalidates its tags. A window packet with the same value flushes the cache.
-     - bench ``window_flush``
+     - bench ``window``
    * - S3
      - A foreign reset's asynchronous assertion reaches running logic of the other domain, so some flops see it and others do not.
      - serious
@@ -137,7 +137,7 @@ Second review
      - Start group membership is undefined, so a lane waits forever for a member that has no more work.
      - serious
      - A member mask in each token configuration, membership ending at the group's start.
-     - bench ``whole_tokens``, ``workload``
+     - bench ``serial``, ``workload``
 
 Protocol models
 ---------------

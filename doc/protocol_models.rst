@@ -64,7 +64,7 @@ The two models run on two threads and the variants on one, which keeps their cou
 Allocation ahead of the previous result
 ---------------------------------------
 
-The spec allows an ALLOC as soon as the previous read-modify-write of the bank has issued its TAGWRITE. The previous ALLOC's result only reaches the miss handler from stage 6, so the new ALLOC's lock mask misses the way just allocated. That way is now invalid, and the new ALLOC takes it again as the lowest invalid way. Two entries then fill one way, and the final tag write of one sets the tag of the other valid over its data. Bench case, one bank, both ways invalid, cycles counted at the command register:
+The first version of the specification allowed an ALLOC as soon as the previous read-modify-write of the bank had issued its TAGWRITE. The previous ALLOC's result only reaches the miss handler from stage 6, so the new ALLOC's lock mask misses the way just allocated. That way is now invalid, and the new ALLOC takes it again as the lowest invalid way. Two entries then fill one way, and the final tag write of one sets the tag of the other valid over its data. Bench case, one bank, both ways invalid, cycles counted at the command register:
 
 #. Cycle 1: ALLOC of block A, victim way 0. Cycle 3: TAGWRITE, way 0 is invalid with tag A.
 #. Cycle 5: ALLOC of block B with an empty lock mask, because A's result has not reached the miss handler. Way 0 is again the lowest invalid way.
@@ -72,7 +72,7 @@ The spec allows an ALLOC as soon as the previous read-modify-write of the bank h
 #. Cycle 9: FINAL of A's entry, way 0. Cycle 11: TAGWRITE sets way 0 valid, with tag B.
 #. Cycle 12: LOOKUP of B hits way 0 and returns A's rows.
 
-The model found the failure with the second ALLOC in cycle 5, and the spec allows it from cycle 4. We decided that an ALLOC to a bank is issued only after the result of the previous ALLOC to that bank has reached the miss handler, and ``pipeline.m`` passes with that rule (``ALLOC_AFTER_RESULT``).
+The model found the failure with the second ALLOC in cycle 5, and that version allowed it from cycle 4. We decided that an ALLOC to a bank is issued only after the result of the previous ALLOC to that bank has reached the miss handler, and ``pipeline.m`` passes with that rule (``ALLOC_AFTER_RESULT``).
 
 Overlapping read-modify-writes
 ------------------------------
@@ -91,7 +91,7 @@ The spec's rule prevents this, and ``pipeline.m`` passes with it (``ONE_RMW``). 
 Decisions
 ---------
 
-These choices were needed to write the models and belong in the spec.
+These choices were needed to write the models. The specification now states each of them.
 
 * An ALLOC waits for the result of the previous ALLOC to the same bank, as described above.
 * "Has issued its final tag write" means that the TAGWRITE after FINAL has issued. A lane whose record arrives between FINAL and that TAGWRITE joins the entry and is woken with the others.

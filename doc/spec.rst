@@ -1,7 +1,7 @@
 cowes-gemv specification
 ========================
 
-cowes-gemv applies LoRA adapters during decode. Eight lanes each take one token's activations, read their adapter's rows from a shared 64 KB cache and compute the rank-16 down-projection and then the up-projection, in BF16 with FP32 accumulation. The cache is spread over eight banks, one beside each lane, and any lane reads any bank through the top's crossbars. Misses are filled from host memory over an AXI4 read master on its own clock. The block is built in ASAP7 at 850 MHz as eight identical hardened partitions ``lane_bank`` (``u_part0`` to ``u_part7``) and the top ``cowes_gemv``. Ports, packet formats and numerics are in the interface document.
+cowes-gemv applies LoRA adapters during decode. Eight lanes each take one token's activations, read their adapter's rows from a shared 64 KB cache and compute the rank-16 down-projection and then the up-projection, in BF16 with FP32 accumulation. The cache is spread over eight banks, one beside each lane, and any lane reads any bank through the top's crossbars. Misses are filled from host memory over an AXI4 read master on its own clock. The block is built in ASAP7 at 850 MHz as eight identical hardened partitions ``lane_bank`` (``u_part0`` to ``u_part7``) and the top ``cowes_gemv``. Ports, packet formats, numerics and the outcome of concurrent requests are in Interface of cowes-gemv, and the chip-level views and budgets in Integration notes.
 
 Sizes
 -----
@@ -10,7 +10,7 @@ Sizes
 parameter                  value      note
 =========================  =========  ==========================================================
 ``LANES``, ``BANKS``       8
-``COLUMNS``                4          multiply-accumulate columns per lane (3 is also built)
+``COLUMNS``                4          multiply-accumulate columns per lane, 3 is also supported
 ``CREDITS``                12         requests in flight per lane, return buffer depth
 request queue depth        12         per lane, in the top
 rank                       16         accumulators per lane
@@ -20,12 +20,22 @@ R FIFO depth               4          256-bit beats
 AR FIFO depth              4          block addresses
 =========================  =========  ==========================================================
 
-The round trip from a request register to the cycle in which a credit is used again is 11 cycles (9 to the return register, one to consume the row, one to issue the next request), so 12 credits sustain one row per cycle.
+We set ``COLUMNS`` from a trial synthesis of the lane alone at both values (Yosys generic synthesis, then ASAP7 mapping). Three columns come out larger, because each column reads its accumulators through a 16:1 multiplexer and each accumulator takes writes from three columns. Four columns also come nearer the partition's planned 26,000 cells, so ``COLUMNS`` is 4.
+
+=====================  ===========  ======  ====================
+synthesis              ``COLUMNS``  cells   area
+=====================  ===========  ======  ====================
+lane alone             4            34,230  4,287 um2
+lane alone             3            35,851  4,421 um2
+``lane_bank`` in flow  4            30,468  6,993 um2 with SRAMs
+=====================  ===========  ======  ====================
+
+The figures come from the first synthesis runs recorded in runs/. The lane trial and the flow's synthesis of the whole partition use different scripts, so only counts from the same script compare.
 
 Partition ports
 ---------------
 
-Outer-edge ports face a band, inner-edge ports face the middle channel. All inputs are registered inside the partition before use and all outputs leave a register, except where noted.
+All inputs are registered inside the partition before use, and all outputs leave a register except the delta link outputs, which pass an OR gate or a multiplexer after their registers because the delta and statistics beats share the link. ``req_row``, ``req_epoch`` and ``delta_data`` have no reset and are valid only with their valid signals. ``cmd_way`` and ``cmd_lock`` are 0 for a LOOKUP, and ``cmd_lanes`` and ``cmd_epochs`` are 0 for other commands. The epoch bit of a lane that is not in ``cmd_lanes`` is 0.
 
 ==================  ====  =====  ==========  ================================================================
 port                dir   width  edge        meaning
@@ -35,7 +45,7 @@ port                dir   width  edge        meaning
 ``test_mode``       in    1      outer       test mode
 ``scan_en``         in    1      outer       scan shift enable
 ``scan_in``         in    4      outer       four chains
-``scan_out``        out   4      outer
+``scan_out``        out   4      outer       four chains, low in RTL until the flow stitches them
 ``req_valid``       out   1      outer       a row request this cycle
 ``req_row``         out   33     outer       row address
 ``req_epoch``       out   1      outer       the lane's replay epoch
@@ -49,17 +59,17 @@ port                dir   width  edge        meaning
 ``act_ready``       out   1      outer       room for one more 512-bit beat
 ``act_armed``       out   1      outer       idle, pending set full, first slice present
 ``act_start``       in    1      outer       copy pending to active and start (one-cycle pulse)
-``act_idle``        out   1      outer       no active token and no request in flight
-``delta_request``   out   1      outer       the delta register holds a beat
+``act_idle``        out   1      outer       no active token and all credits home
+``delta_request``   out   1      outer       a delta or statistics beat waits for a grant
 ``delta_grant``     in    1      outer       send the beat (one-cycle pulse)
 ``delta_valid``     out   1      outer       a delta word
-``delta_last``      out   1      outer       the word belongs to the token's last beat
+``delta_last``      out   1      outer       the word belongs to the token's last beat or to a statistics beat
 ``delta_stats``     out   1      outer       the word belongs to a statistics beat
 ``delta_data``      out   64     outer       four BF16 deltas
 ``wake_valid``      in    1      outer       the lane's miss has been served (one-cycle pulse)
 ``fill_data``       in    64     outer       fill row, captured on the same edge as its FILL command
 ``cmd_valid``       in    1      inner       a bank command this cycle
-``cmd_op``          in    3      inner       command, see below
+``cmd_op``          in    3      inner       command, see Bank
 ``cmd_row``         in    33     inner       row address (block address and row in block)
 ``cmd_way``         in    2      inner       way of a FINAL or FILL
 ``cmd_lock``        in    4      inner       ways an ALLOC must not choose
@@ -70,49 +80,78 @@ port                dir   width  edge        meaning
 ``rd_data``         out   64     inner       row, miss record or allocation result
 ==================  ====  =====  ==========  ================================================================
 
-Activation link words for one lane: a statistics packet is its low word alone with ``act_config`` set, and a token configuration is three words with ``act_config`` set, the low three 64-bit words of the packet in order, and the pending set loads on the third. An activation beat is eight words without ``act_config``, word ``j`` holding elements ``4*j`` to ``4*j+3``. The ingress starts a beat for a lane only when that lane's ``act_ready`` is high, and sends its eight words in eight consecutive cycles. ``act_ready`` must already count a beat whose first word arrived in the previous cycle.
+On the activation link a statistics packet is its low word alone with ``act_config`` set, and a token configuration is three words with ``act_config`` set, the low three 64-bit words of the packet in order. An activation beat is eight words without ``act_config`` in eight consecutive cycles, word ``j`` holding elements ``4*j`` to ``4*j+3``. ``act_ready`` counts a beat from its first word in the lane's input register, so it falls two cycles after that word is at the port.
 
-Delta words: after a ``delta_grant`` pulse the lane sends the four words of its beat in the next four cycles with ``delta_valid`` high, word ``j`` holding deltas ``4*j`` to ``4*j+3``, and drops ``delta_request`` with the first word. The egress does not grant the same lane again within six cycles of a grant.
+On the delta link a beat is four words with ``delta_valid`` high, word ``j`` holding deltas ``4*j`` to ``4*j+3``.
+
+==========================================  ==============================================================
+event at the partition port in cycle ``t``  response at the partition port
+==========================================  ==============================================================
+``act_start``                               active set loaded at the end of ``t+1``, ``act_armed`` and ``act_idle`` low from ``t+2``, first ``req_valid`` in ``t+3``
+``delta_grant``                             words in ``t+2`` to ``t+5``, ``delta_request`` low from ``t+2``
+``wake_valid``                              the replayed request in ``t+3``
+==========================================  ==============================================================
 
 Lane
 ----
 
-A lane holds a pending and an active configuration set. ``act_start`` copies the pending set to the active one. The lane then issues the down-projection rows, one request per cycle while it has a credit, from ``A base`` upward. Each return uses one credit until its row has been consumed (or dropped), so the return buffer never overflows and the request queue in the top never holds more than 12 entries.
+A lane holds a pending and an active configuration set. It counts configuration words modulo 3 and does not check the opcode, except that a single word with opcode 3 at word position 0 is a statistics packet and does not advance the count. From word 0 it keeps the scale and both lengths, from word 1 ``A base`` and from word 2 ``B base``, and the pending set is full after word 2. The group and member fields are kept by the top. ``act_start`` is ignored unless the lane is armed in that cycle. It copies the pending set to the active one, and the lane then issues the down-projection rows from ``A base`` upward, one request per cycle while it has a credit, and straight after them the up-projection rows from ``B base``. Up-projection rows wait in the return buffer until ``h`` is ready.
 
-Returns arrive in request order. The multiply-accumulate stage consumes one buffered row per cycle when the slice that holds its ``x[k]`` is present. The FP32 adder is four stages deep with no bypass, and accumulator group ``n mod 4`` takes row ``n``, so each accumulator is revisited every four rows. With ``COLUMNS`` = 3 the four products of each row are taken three per cycle in row order, product ``3*m+j`` in cycle ``m`` going to accumulator ``(3*m+j) mod 16``, and rows are consumed at three per four cycles.
+Each return uses one credit until its row has been consumed (or dropped). Counted from the request register in cycle 0 of the request and return path, the row is consumed in cycle 10 and its credit is used again in cycle 11, so the next request is in the request register in cycle 12 and 12 credits sustain one row per cycle. The return buffer never overflows, and the request queue in the top never holds more than 12 entries.
 
-After the last down-projection row the lane waits for the adders to drain, rounds the sixteen accumulators to ``h``, clears them and issues the up-projection rows. After each 64 up-projection rows it drains the adders, scales and rounds the sixteen accumulators into the delta register and raises ``delta_request``. A slice is released when its last row has been consumed. A token ends when its last delta beat has been sent, and the lane is then idle.
+Returns arrive in request order. The multiply-accumulate stage consumes one buffered row per cycle when the slice that holds its ``x[k]`` is present. The FP32 adder is four stages deep with no bypass, and accumulator group ``n mod 4`` takes row ``n``, so each accumulator is revisited every four rows. With ``COLUMNS`` = 3 the four products of each row are taken three per cycle in row order, product ``3*m+j`` in cycle ``m`` going to accumulator ``(3*m+j) mod 16``. The count ``m`` restarts at the start of the up-projection and at every 64-row block, and the results are bit-identical to ``COLUMNS`` = 4. With every read a hit, 4,096 rows are consumed in 4,096 cycles with four columns and in 5,458 cycles with three.
 
-Statistics. A statistics word sets a request that is granted like a delta beat, after the delta register if both wait. The lane pairs each return with its request through a FIFO of 12-bit issue stamps, since every request returns exactly once and in order, and keeps the longest hit latency, the miss count, the token count and the length of the last down-projection, counted from the return register.
+After the last down-projection row the lane drains the adders, rounds the sixteen accumulators to ``h`` with four rounders over four cycles and clears them. After each 64 up-projection rows it drains the adders, scales and rounds the sixteen accumulators into the delta register and raises ``delta_request``. Each such boundary costs about 11 cycles. There is one delta register, so the rounding of a block waits until the previous beat has been sent, and the up-projection runs at about 64 rows per 75 cycles. A slice is released when its last row has been consumed. A token stays active until the last word of its last beat has left the delta register. The lane is idle when it has no active token and all 12 credits are home.
 
-Replay. Every request carries the lane's replay epoch. A return whose epoch differs from the lane's current one is dropped and frees its credit. On a miss return of the current epoch the lane flips its epoch, stops issuing, sets its next request and next expected return to the missed row, and waits for ``wake_valid``. A wake that arrives before the miss return is remembered. After the wake the lane reissues from the missed row.
+Statistics. A statistics word sets a request that is granted like a delta beat. When both wait, the delta register goes first. The fields are taken when the statistics beat is granted. The lane pairs each return with its request through a FIFO of 12-bit issue stamps, since every request returns exactly once and in order. It keeps the longest hit latency and the miss count, both cleared when a statistics beat is granted, the token count, and the down-projection span, counted at the return register from the first to the last down-projection row of the token, both included.
+
+Replay. Every request carries the lane's replay epoch. A return whose epoch differs from the lane's current one is dropped and frees its credit. On a miss return of the current epoch the lane frees its credit, issues no request in that cycle, flips its epoch, stops issuing, sets its next request and next expected return to the missed row, and waits for ``wake_valid``. A wake that arrives while the lane is running is kept in one flag for the next miss. After the wake the lane reissues from the missed row.
 
 Bank
 ----
 
-The bank has a command register (stage 3), tag compare and data SRAM address (stage 4), data SRAM output and hit or miss decision (stage 5) and the output register ``rd_`` (stage 6). Every command occupies one slot, and each SRAM is used in one fixed stage, so commands never collide inside the bank.
+The bank has a command register (stage 3), tag compare and data SRAM address (stage 4), data SRAM output and hit or miss decision (stage 5) and the output register ``rd_`` (stage 6). Every command occupies one slot, and each SRAM is used in one fixed stage, so commands never collide inside the bank. Only the SRAMs a command uses are enabled. LOOKUP and ALLOC read both tag SRAMs, FINAL reads one, TAGWRITE writes one and only when it changes something, and the data SRAMs are used only on a hit or a FILL.
 
 ========  ====  ==================================================================================================
 command   op    action
 ========  ====  ==================================================================================================
 LOOKUP    1     read both tag SRAMs at ``set``, compare four ways, read the hit way's row. ``rd_kind`` 0 with the row on a hit, or 1 with the miss record
-ALLOC     2     read the set's tags. Present if a valid way holds the tag, else choose a victim among the ways not in ``cmd_lock``: the lowest invalid way, else the pseudo-LRU way if unlocked, else the lowest unlocked way, else none. ``rd_kind`` 2 with the result
-TAGWRITE  3     must come exactly two cycles after an ALLOC or FINAL of the same bank. After an ALLOC with a victim, writes the victim's new tag with valid clear. After a FINAL, sets the way's valid bit. Otherwise writes nothing
+ALLOC     2     read the set's tags. Present if a valid way holds the tag, whatever ``cmd_lock`` says. Else choose a victim among the ways not in ``cmd_lock``: the lowest invalid way, else the pseudo-LRU way if unlocked, else the lowest unlocked way, else none. ``rd_kind`` 2 with the result
+TAGWRITE  3     must come exactly two cycles after an ALLOC or FINAL of the same bank, and writes at the set that command read. Its own ``cmd_row`` and ``cmd_way`` are ignored. After an ALLOC with a victim it writes the victim's new tag with valid clear, after a FINAL it sets the way's valid bit, and otherwise it writes nothing
 FINAL     4     read the tag SRAM that holds ``cmd_way`` at ``set``, for the following TAGWRITE, and make ``cmd_way`` most recently used
 FILL      5     write ``fill_data`` into row ``cmd_row[2:0]`` of ``cmd_way`` at ``set``
-SWEEP     6     invalidate all 32 tag rows and the pseudo-LRU state, one row per cycle
+SWEEP     6     invalidate all 32 tag rows and the pseudo-LRU state
 ========  ====  ==================================================================================================
 
-A LOOKUP hit also makes its way most recently used. After its reset and after a SWEEP the bank sweeps for 32 cycles, and the top sends it no command during that time and for two cycles after.
+A SWEEP writes nothing in its own slot. Rows 0 to 31 of both tag SRAMs are cleared in the 32 cycles after its stage 3, or after reset release, together with the pseudo-LRU state of each set. The top sends no command during that time and for two cycles after.
+
+ALLOC and FINAL of different sets may follow each other in consecutive slots, each TAGWRITE two cycles after its own command. On the same set there is no forwarding, and the miss handler never issues that (an assertion flags it). A LOOKUP in the slot between an ALLOC and its TAGWRITE sees the tags as they were before the write. An assertion checks that at most one way matches on a LOOKUP or ALLOC.
+
+The pseudo-LRU state is three bits per set, each pointing to the older half, so the cleared state points to way 0. A LOOKUP hit and a FINAL update it, and an ALLOC does not. Its 96 flops have no reset and are cleared by the sweep.
 
 =============================  ===================================================
 ``rd_data`` of                 bits
 =============================  ===================================================
+hit                            the row
 miss record                    ``[29:0]`` block address, ``[39:32]`` lanes, ``[47:40]`` epochs
-allocation result              ``[0]`` present, ``[1]`` none eligible, ``[3:2]`` way (present or victim)
+allocation result              ``[0]`` present, ``[1]`` none eligible, ``[3:2]`` way (present or victim, 0 when none)
 =============================  ===================================================
 
-Row ``r`` of a block in (``set``, ``way``) is held in data SRAM ``r[1:0]`` at address ``{set, way, r[2]}``. Tag SRAM ``p`` holds ways ``2p`` and ``2p+1`` of each set, way ``2p`` in bits ``[22:0]`` and way ``2p+1`` in bits ``[45:23]``, each as ``{valid, tag[21:0]}``. The pseudo-LRU state is three flops per set.
+Unlisted bits are zero, and ``rd_kind`` and ``rd_data`` load only when ``rd_valid`` is set. ``fill_data`` is registered every cycle at stage 3 and copied to a stage-4 register for the write. Row ``r`` of a block in (``set``, ``way``) is held in data SRAM ``r[1:0]`` at address ``{set, way, r[2]}``. Tag SRAM ``p`` holds ways ``2p`` and ``2p+1`` of each set, way ``2p`` in bits ``[22:0]`` and way ``2p+1`` in bits ``[45:23]``, each as ``{valid, tag[21:0]}``.
+
+Stream ingress and start groups
+-------------------------------
+
+The ingress holds one 512-bit beat. ``s_axis_act_tready`` is one flop, set when the register is empty and no sweep is awaited, and gated by the raw ``core_rst_n`` pin. An activation beat occupies the lane link for nine cycles, eight words and one empty cycle. The ingress launches an activation beat when the lane's registered ``act_ready`` is high. It launches a token configuration only when the lane's pending flag is clear. The flag is set with the first configuration word and cleared by ``act_start``. A statistics packet is sent at once as one word and never waits. Other opcodes are dropped in the register.
+
+A lane is startable when it is armed, its pending flag is set and ``act_armed`` has been seen low since its last start. A member of a lane's group counts as ready if it is startable with the same group number, or if its started-alone flag is set. A startable lane starts in the first cycle in which every member in its mask counts as ready. The lane whose beat is blocked in the ingress is started at once when it is startable, even with its group incomplete, and its started-alone flag is then set until it is next startable. A beat is blocked when it is an activation beat whose lane has ``act_ready`` low, or a token configuration whose lane has its pending flag set. Lanes that waited on a forced lane start one cycle after it.
+
+Window. While a window beat is held, no lane is started. The ingress first waits seven cycles, because a lane started just before shows as busy only a few cycles later, and then for every lane idle, every request queue empty, the miss handler idle and no sweep. ``window_write`` and ``sweep_start`` then pulse together, and the beat is dropped once the sweep hold-off has been seen high and then low. After reset the ingress waits for the hold-off in the same way.
+
+Delta egress
+------------
+
+The egress grants one lane's beat by round robin, collects its four words and sends them from the output register. It grants only when the output register is empty, at most one other beat is in flight, and four cycles have passed since any grant. A lane is not granted again within six cycles of its own grant. ``tdest``, ``tlast`` and ``tuser`` come from the beat's first word.
 
 Request and return path
 -----------------------
@@ -132,53 +171,67 @@ cycle  stage                                     where
 9      return register                           partition
 =====  ========================================  ===================
 
-Each lane has a 12-entry request queue whose head is a register. In one cycle each bank's arbiter takes the lanes whose head targets it, grants one of them by round robin from the lane after the last winner, merges every other of them whose head has the same row, pops all of them and loads the bank command register with the row, the lane mask and the lanes' epochs. A bank whose slot the miss handler has reserved grants nothing in that cycle. The cluster also sends, for each lane it granted, the bank number and epoch down a pipeline that steers the return crossbar in cycles 7 and 8, and tells the miss handler which lanes were granted with which epoch.
+Each lane has a 12-entry request queue, a head register and an 11-entry ring. A request into an empty queue goes straight to the head, a pop reloads the head on the same edge, and an assertion flags an overflow. In one cycle each bank's arbiter takes the lanes whose head targets it (bank ``row[5:3]``), grants one of them by round robin from the lane after the last winner, merges every other of them whose head has the same row, pops all of them and loads the bank command register with the row, the lane mask and the lanes' epochs. A bank whose slot the miss handler has reserved grants nothing in that cycle. The cluster also sends, for each lane it granted, the bank number and epoch down a pipeline that steers the return crossbar in cycles 7 and 8, and tells the miss handler which lanes were granted with which epoch. The cycle-7 registers are kept as separate north and south copies. ``ret_valid`` is the delayed grant, and an assertion checks it against the bank's ``rd_valid``.
+
+Sweep hold-off. A ``sweep_start`` pulse in cycle ``t`` puts SWEEP into the cluster's command register of every bank in ``t+2``, and no command follows there in ``t+3`` to ``t+36``. ``sweep_busy`` is high from ``t+1`` to ``t+35``. After reset ``sweep_busy`` is high during reset and until ``r+33``, where ``r`` is the first cycle after release, and the first command can come in ``r+35``. A miss handler command that arrives during the hold-off is dropped and an assertion fires. The ingress sweeps only while the miss handler is idle.
 
 Misses, fills and replay
 ------------------------
 
-The miss collector sees every bank's output. It keeps one expected epoch per lane and passes a miss record on only for the lanes of its mask whose epoch is the expected one, flipping that lane's expected epoch. Lanes of a record whose epoch is stale are discarded, because their lane has already taken an earlier miss. At most one record per lane is then in the miss handler at a time, so eight entries suffice.
+The miss collector sees every bank's output. It keeps one expected epoch per lane and accepts a miss only for the lanes of its mask whose epoch is the expected one, flipping that lane's expected epoch. Lanes of a record whose epoch is stale are discarded, because their lane has already taken an earlier miss. Each lane has one slot and at most one accepted miss until its wake, so a slot never overflows. The slots are handed to the miss handler one lane at a time through an output register, and eight entries suffice. The collector also takes the allocation results off the cycle-7 bank outputs, at most one per cycle.
 
-For each lane of an accepted record, the miss handler:
+For each lane of an accepted miss, the miss handler:
 
 * joins an entry of the same block that has not yet issued its final tag write, adding the lane to its waiting mask,
-* wakes the lane at once if the entry of the same block has issued its final tag write,
-* otherwise allocates a free entry for the block.
+* wakes the lane at once if the entry of the same block has issued its final tag write, and adds it to the entry's hold,
+* otherwise allocates the lowest free entry for the block.
 
-An entry runs these steps, one bank operation at a time, and a bank has at most one tag read-modify-write in flight:
+An entry runs these steps:
 
-#. ALLOC with the lock mask of every way of that bank and set that another entry holds, then TAGWRITE two cycles later. A bank takes no further ALLOC until the result of its previous one has reached the miss handler, so that the way just chosen is in the next lock mask. Present: wake the lanes and hold the way. None eligible: retry later. Victim: the way is now invalid with the new tag.
-#. Issue the AXI read (two beats of 256 bits) through the AR FIFO. Reads return in issue order.
-#. Write the eight rows with eight FILL commands, rows 0 to 3 from the first beat and 4 to 7 from the second.
+#. ALLOC with the lock mask of every way of that bank and set that another entry holds, then TAGWRITE two cycles later. If the block is present, the lanes are woken and the entry holds the way. If no way is eligible, the entry waits until some other entry is freed and then retries. A victim way is now invalid with the new tag.
+#. Issue the AXI read (two beats of 256 bits) through the AR FIFO, which carries the window and the block address. Reads return in issue order.
+#. Write the eight rows with eight FILL commands, rows 0 to 3 from the first beat and 4 to 7 from the second. FILLs read straight from the head of the R FIFO, and a beat counts as received once its four FILLs have issued.
 #. FINAL and TAGWRITE two cycles later set the way valid, then the waiting lanes are woken.
-#. Hold: the entry keeps its way locked until every woken lane has been granted a request of its new epoch. A lane's first request after its wake is the missed row, so the block is read before it can be chosen as a victim again.
+#. The entry holds its way locked until every woken lane has been granted a request with the epoch that the collector now expects of it. A lane's first request after its wake is the missed row, so the block is read before it can be chosen as a victim again.
 
-An AXI response other than OKAY sends the entry back to step 2 once both beats of the burst have arrived. A lane whose record arrives between an entry's FINAL and its TAGWRITE joins the entry, and from the TAGWRITE on it is woken at once and joins the hold. A hold ends when the lane is granted with the epoch that the collector now expects of it. The protocol models and what they found are described in doc/protocol_models.rst.
+A bank is busy from an ALLOC until its result has reached the miss handler, seven cycles, so that the next ALLOC locks the way just chosen. After a FINAL it is busy until the matching TAGWRITE. In each cycle the miss handler issues at most one command: a due TAGWRITE first, then a FILL, then a FINAL or ALLOC of the lowest ready entry. The final tag write has issued in the cycle in which the TAGWRITE after FINAL is chosen. A lane whose miss arrives in that same cycle joins the group wake, and from the next cycle a lane is woken at once and joins the hold. A wake passes the handler's register and one register in the band.
+
+Error responses. Any ``RRESP`` other than OKAY, EXOKAY included, makes the beats of that burst pop without FILLs, and the entry goes back to step 2. Rows filled from a good first beat are written again after the reissue.
+
+Fill path. The fill word passes two registers in each band, north for partitions 0 to 3 and south for 4 to 7, and then one register per partition.
+
+The AXI side writes R beats straight into the R FIFO storage, which serves as the pin register. ``RREADY`` is a register based on the FIFO level. The protocol models and what they found are described in Protocol models.
 
 Clocks and resets
 -----------------
 
-The core reset and the noc reset are each synchronized into both domains by two-flop synchronizers of unscanned asynchronous flops, which ``test_mode`` bypasses. In its own domain a reset asserts asynchronously and releases synchronously. In the other domain two further plain register stages follow the synchronizer. Other logic uses the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+The core reset and the noc reset are each synchronized into both domains by two-flop synchronizers of unscanned asynchronous flops, which ``test_mode`` bypasses. In its own domain a reset asserts asynchronously and releases synchronously. In the other domain two further plain register stages follow the synchronizer, and the results ``noc_reset_in_core`` and ``core_reset_in_noc`` are active high. Other logic uses the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset. ``s_axis_act_tready`` and ``m_axis_delta_tvalid`` are ANDed with the raw ``core_rst_n`` pin, and ``m_axi_arvalid`` and ``m_axi_rready`` with the raw ``noc_rst_n`` pin and its synchronized copy.
+
+FIFO reset. Each half of a clock-crossing FIFO leaves reset only after it has seen the other half enter reset and leave it again, so a short pulse on one reset still resets both pointers. The write-side storage has no reset, and the read data are gated by the half's reset.
+
+Core reset. While the AXI side drains the bursts owed after a core reset, ``RREADY`` stays high and their beats are discarded. An address already waiting at the pins is completed and counted as owed.
+
+Noc reset. Every entry that has not received both beats of its block goes back to step 2, and a partly used first beat is dropped. Rows written from a single beat are written again after the reissue, as after an error response.
 
 Floorplan
 ---------
 
-The die is 576 um by 282 um. The partitions stand in two rows of four, the top row mirrored about x, so that every partition's inner edge faces the middle channel and its outer edge faces a band.
+The partitions stand in two rows of four, the top row mirrored about x, so that every partition's inner edge faces the middle channel and its outer edge faces a band.
 
-==================  ==========  =====================================================================================
-region              size        contents
-==================  ==========  =====================================================================================
-partition           130 x 103   one lane and one bank, ``u_part0`` to ``u_part3`` in the top row (west to east), ``u_part4`` to ``u_part7`` below
-middle channel      12 um       arbitration cluster at the centre, bank command links, slot reservations, clock trunk
-vertical channels   3 x 12 um   request links into the cluster (central channel), activation and delta links, clock branches
-north band          32 um       stream ingress and egress, return crossbar of lanes 0 to 3, fill bus of banks 0 to 3
-south band          32 um       return crossbar of lanes 4 to 7, fill bus of banks 4 to 7, miss collector
-west band           16 um       AXI pins, ``noc_clk`` logic, both clock-crossing FIFOs, miss handler
-==================  ==========  =====================================================================================
+==================  ================  =====================================================================================
+region              size              contents
+==================  ================  =====================================================================================
+partition           141.2 x 112.3 um  one lane and one bank, ``u_part0`` to ``u_part3`` in the top row (west to east), ``u_part4`` to ``u_part7`` below
+middle channel      12 um             arbitration cluster at the centre, bank command links, slot reservations, clock trunk
+vertical channels   3 x 12 um         request links into the cluster (central channel), activation and delta links, clock branches
+north band          32 um             stream ingress and egress, return crossbar of lanes 0 to 3, fill bus of banks 0 to 3
+south band          32 um             return crossbar of lanes 4 to 7, fill bus of banks 4 to 7, miss collector
+west band           16 um             AXI pins, ``noc_clk`` logic, both clock-crossing FIFOs, miss handler
+==================  ================  =====================================================================================
 
-The width is 16 (west band) + 4 x 130 + 3 x 12 + 4 (east margin) = 576 um, and the height 2 x 32 + 2 x 103 + 12 = 282 um, about 2:1.
+The width is 16 (west band) + 4 x 141.2 + 3 x 12 + 4 (east margin), and the height 2 x 32 + 2 x 112.3 + 12. The flow rounds these to its grids, which gives a die of 621.3 um by 301.1 um, about 2:1.
 
-Partition size. The four 256x64 SRAMs take 4 x 16.72 x 42 = 2,809 um2 and the two 32x46 SRAMs 136 um2. At 26,000 cells of about 0.16 um2 on average the logic takes about 4,200 um2, so macros and cells need 7,100 um2, which at 53% utilization is the 13,390 um2 of a 130 x 103 um partition. The final size follows the trial synthesis and is recorded in runs/.
+Partition size. The four 256x64 SRAMs take 4 x 16.72 x 42 = 2,809 um2 and the two 32x46 SRAMs 136 um2. The plan assumed 26,000 cells. The first flow synthesis gave 30,468 cells, so the plan is corrected to about 30,500 cells, which sized the partition at 141.2 x 112.3 um for 53% utilization.
 
 Inside a partition the data SRAMs stand along the inner edge in two mirrored pairs (MY and R0). Their signal pins are all on one 42 um side, so each pair faces its pins across an 8 um gap that holds the read multiplexer and address logic, and the row of four is about 85 um long. The tag SRAMs sit in front of the row toward the command pins. ``cmd_``, ``rd_`` and ``core_clk`` are on the inner edge, every other port on the outer edge.
 
@@ -193,7 +246,7 @@ middle channel at the cluster (12 um)  175     307     57%
 
 A band's centre cut carries about 256 return bits, 64 fill, 64 activation, 64 delta, 70 request and 30 control bits. The top's floorplan script prints these counts and global route is judged against them. A bank's 64-bit output leaves its register at the inner edge and goes to both bands on M7 over the partitions, because the top routes only M7 over a partition. Every link longer than 450 um has a register, which the fill bus needs on its way to the east banks.
 
-Pins. The stream pins are grouped in the middle of the north edge, the AXI pins and ``noc_clk`` in the middle of the west edge, ``core_clk`` and ``core_rst_n`` at the southwest corner, and the scan and test pins on the south edge.
+Pins. The stream pins are in the middle of the north edge, the AXI pins in the middle of the west edge, the clock and reset of ``core_clk`` at the southwest corner and the test pins on the south edge, as listed in Integration notes, section Pins.
 
 Clock tree
 ----------
@@ -214,18 +267,18 @@ The skew with OCV counts 5% of the 620 ps of unshared tree on paths that cross t
 Power grid
 ----------
 
-The partition grid has M1 and M2 rails with M5 and M6 straps, including straps over the SRAMs, and its supply pins are on M6. The top adds M7 straps over everything and M5 and M6 straps in the channels and bands. It is fed at M7 points on a 20 um grid that stands for the chip's upper grid. The static IR drop limit of 3% is shared 1.5% to the partition and 1.5% to the top, because the drops add. Each 256x64 SRAM is taken as 4 mW and each 32x46 as 1.5 mW.
+The partition grid has M1 and M2 rails with M5 and M6 straps, including straps over the SRAMs, and its supply pins are on M6. The top adds M7 straps over everything and M5 and M6 straps in the channels and bands. It is fed at M7 points on a 20 um grid that stands for the chip's upper grid. The static IR drop budget and the SRAM power it assumes are given in Integration notes, section Power.
 
 Timing budgets
 --------------
 
-* Grant loop: about 22 gate levels and about 100 um of wire inside the cluster, closed at the slow corner with scan, clock gates, 5% OCV and 28 ps uncertainty.
+* Grant loop: about 22 gate levels and about 100 um of wire inside the cluster, closed at the slow corner with scan, clock gates, 5% OCV and 28 ps uncertainty. A synthesis estimate without wires gives 649 ps at SS with LVT cells, 466 ps of slack.
 * Long links: at most 450 um from register to register, one cycle each.
-* Ports: 470 ps of outside delay on the streams and 625 ps on the AXI4 port, counted from the mean clock arrival at the port registers, driven by a BUFx4 and loaded with 4 fF (streams) or 12 fF (AXI4). Every port is registered next to its pin, which leaves 1176 - 470 - 28 = 678 ps for the pin wire and the register's setup on the streams.
+* Ports: the outside delays, drivers and loads are given in Integration notes, section Port timing. Every port is registered next to its pin, which leaves 1176 - 470 - 28 = 678 ps for the pin wire and the register's setup on the streams.
 * Vt mix: at most 28% SLVT cells at each level. The flow maps to LVT first and uses SLVT only in repair.
 * Layers: partitions M1 to M6, top M1 to M7.
 
 Test and scan
 -------------
 
-Every flop is scanned except the reset synchronizers and the first stage of each data synchronizer, and no chain ends on a first stage. Each partition has four chains. The top's chains 0 to 3 run through the same chain of every partition in turn and then through the top's own ``core_clk`` flops, and chain 4 holds the ``noc_clk`` flops. Clock gates are ASAP7 ICG cells with ``test_mode`` on the test enable. Chains are stitched by location after placement. The shift mode runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+Every flop is scanned except the reset synchronizers and the first stage of each data synchronizer, and no chain ends on a first stage. Each partition has four chains, and the top's five chains are described in Integration notes, section Scan. In RTL the chains are connected from partition to partition, each partition drives its ``scan_out`` low, ``scan_out[4]`` is tied low and ``scan_in[4]`` is unused. Clock gates are ASAP7 ICG cells with ``test_mode`` on the test enable. Chains are stitched by location after placement.
