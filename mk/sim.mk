@@ -1,7 +1,8 @@
 # SIMULATION
 SIM_DIR := build/sim
 SIM_BIN := $(SIM_DIR)/obj/cowes_gemv_tb
-BENCH_SOURCES := $(RTL_FILES) $(SRAM_MODELS) $(MODEL_FILES) $(TB_FILES)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cowes_gemv.json"))["bench"]["files"]))')
+BENCH_SOURCES := $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "@") for a in json.load(open("designs/cowes_gemv.json"))["bench"]["plusargs"]))')
 
 $(SIM_BIN): $(BENCH_SOURCES)
@@ -16,7 +17,7 @@ bench: $(SIM_BIN)
 	for run in $(BENCH_RUNS); do \
 	    args="$${run//@/ }"; name="$$(echo "$$args" | tr -d '+' | tr ' ' ',')"; \
 	    timeout 120 $(SIM_BIN) $$args +period_ns=1.176 > $(SIM_DIR)/$$name.log 2>&1; \
-	    if [[ "$$(tail -1 $(SIM_DIR)/$$name.log)" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then \
+	    if [[ "$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1)" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; then \
 	        passed=$$((passed + 1)); echo "pass  $$name"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL  $$name  ($(SIM_DIR)/$$name.log)"; \
@@ -24,3 +25,11 @@ bench: $(SIM_BIN)
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
+
+# REFERENCE MODEL
+.PHONY: check-model golden
+check-model:
+	python3 model/check_model.py
+
+golden:
+	scripts/make_golden.sh
