@@ -121,7 +121,7 @@ Each lane produces ``output length / 16`` beats per token. Beat ``j`` carries de
 Start groups
 ------------
 
-Lanes of one start group begin their down-projection in the same cycle, so that their reads of a shared adapter merge. A lane is armed when it has no running token and no request in flight, its pending configuration is complete, and the first 64-element slice of that token is in its buffer. An armed lane starts in the first cycle in which every other lane named in its members field is armed with the same group number, or has been started alone and has not been armed again since. Starting copies the pending configuration into the running one and empties it.
+Lanes of one start group begin their down-projection in the same cycle, so that their reads of a shared adapter merge. A lane is armed when it has no running token and no request in flight, its pending configuration is complete, and the first 64-element slice of that token is in its buffer. An armed lane starts in the first cycle in which every other lane named in its members field is armed with the same group number, or has been started alone with that group number and has not received a token configuration since. Starting copies the pending configuration into the running one and empties it.
 
 A lane is started alone when the ingress register holds a beat for it that it cannot take, either an activation beat while its buffer is full or a token configuration while its pending configuration is waiting, and it is armed but its group is incomplete. This avoids a deadlock when whole tokens are sent one lane after another, at the cost of merging.
 

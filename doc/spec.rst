@@ -144,7 +144,7 @@ Stream ingress and start groups
 
 The ingress holds one 512-bit beat. ``s_axis_act_tready`` is one flop, set when the register is empty and no sweep is awaited, and gated by the raw ``core_rst_n`` pin. An activation beat occupies the lane link for nine cycles, eight words and one empty cycle. The ingress launches an activation beat when the lane's registered ``act_ready`` is high. It launches a token configuration only when the lane's pending flag is clear. The flag is set with the first configuration word and cleared by ``act_start``. A statistics packet is sent at once as one word and never waits. Other opcodes are dropped in the register.
 
-A lane is startable when it is armed, its pending flag is set and ``act_armed`` has been seen low since its last start. A member of a lane's group counts as ready if it is startable with the same group number, or if its started-alone flag is set. A startable lane starts in the first cycle in which every member in its mask counts as ready. The lane whose beat is blocked in the ingress is started at once when it is startable, even with its group incomplete, and its started-alone flag is then set until it is next startable. A beat is blocked when it is an activation beat whose lane has ``act_ready`` low, or a token configuration whose lane has its pending flag set. Lanes that waited on a forced lane start one cycle after it.
+A lane is startable when it is armed, its pending flag is set and ``act_armed`` has been seen low since its last start. A member of a lane's group counts as ready if it is startable with the same group number, or if its started-alone flag is set and its group number is the same. A startable lane starts in the first cycle in which every member in its mask counts as ready. The lane whose beat is blocked in the ingress is started at once when it is startable, even with its group incomplete, and its started-alone flag is then set until the lane receives its next token configuration. Clearing the flag at the next configuration, not at the next arming, keeps a lane that finishes a round late from being counted as started for the next round of its group. A beat is blocked when it is an activation beat whose lane has ``act_ready`` low, or a token configuration whose lane has its pending flag set. Lanes that waited on a forced lane start one cycle after it.
 
 Window. While a window beat is held, no lane is started. The ingress first waits seven cycles, because a lane started just before shows as busy only a few cycles later, and then for every lane idle, every request queue empty, the miss handler idle and no sweep. ``window_write`` and ``sweep_start`` then pulse together, and the beat is dropped once the sweep hold-off has been seen high and then low. After reset the ingress waits for the hold-off in the same way.
 

@@ -35,7 +35,7 @@ module start_group
   // LANE STATE
   logic [LANES-1:0] armed_q;
   logic [LANES-1:0] fresh_q;   // armed seen low since the last start
-  logic [LANES-1:0] alone_q;   // started alone since last armed
+  logic [LANES-1:0] alone_q;   // started alone, no configuration since
   logic [LANES-1:0] ready;
   logic [LANES-1:0] complete;
   logic [LANES-1:0] blocked;
@@ -49,12 +49,14 @@ module start_group
     logic [LANES-1:0] member_ready;
 
     for (genvar other = 0; other < LANES; other++) begin : g_member
-      assign member_ready[other] = alone_q[other] | (ready[other] & (group_q[other] == group_q[lane]));
+      assign member_ready[other] = (alone_q[other] | ready[other]) & (group_q[other] == group_q[lane]);
     end
 
     assign complete[lane] = &(member_ready | ~members_q[lane]);
   end
 
+  // A lane started alone stays counted as started until its next configuration arrives, so a later round of the
+  // group waits for it again.
   assign blocked = blocked_valid ? LANES'(1) << blocked_lane : '0;
   assign start = start_hold ? '0 : ready & (complete | blocked);
   assign forced = start & ~complete;
@@ -68,7 +70,7 @@ module start_group
     end else begin
       armed_q <= act_armed;
       fresh_q <= (fresh_q & ~start) | ~armed_q;
-      alone_q <= (alone_q & ~ready) | forced;
+      alone_q <= (alone_q & ~config_load) | forced;
       act_start <= start;
     end
   end
