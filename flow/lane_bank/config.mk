@@ -1,0 +1,58 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HERE := $(ROOT)/flow/lane_bank
+COMMON := $(ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = lane_bank
+export DESIGN_NICKNAME = lane_bank
+
+# DESIGN
+LANE_BANK_RTL ?= $(ROOT)/rtl/cowes_pkg.sv \
+                 $(ROOT)/rtl/lib/sram_data.sv \
+                 $(ROOT)/rtl/lib/sram_tag.sv \
+                 $(sort $(wildcard $(ROOT)/rtl/bank/*.sv)) \
+                 $(sort $(wildcard $(ROOT)/rtl/lane/*.sv)) \
+                 $(ROOT)/rtl/lane_bank.sv
+export VERILOG_FILES = $(LANE_BANK_RTL)
+export SDC_FILE = $(ROOT)/constraints/lane_bank_func.sdc
+
+SRAMS = fakeram_256x64 fakeram_32x46
+export ADDITIONAL_LEFS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(COMMON)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+export DIE_AREA = 0 0 141.156 112.32
+export CORE_AREA = 1.08 1.08 140.076 111.24
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export IO_CONSTRAINTS = $(HERE)/pins.tcl
+export PDN_TCL = $(HERE)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+
+# PLACEMENT
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 4

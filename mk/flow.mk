@@ -1,0 +1,70 @@
+FLOW_HOME ?= /opt/orfs/flow
+LANE_BANK_CORES ?= 8
+LANE_BANK_OUT ?= build/lane_bank
+
+# Synthesis reads the list in the configuration, or LANE_BANK_RTL given on the command line. The hash takes every file it may name.
+LANE_BANK_SOURCES = $(or $(LANE_BANK_RTL),rtl/cowes_pkg.sv rtl/lane_bank.sv $(sort $(wildcard rtl/lib/*.sv rtl/bank/*.sv rtl/lane/*.sv)))
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.
+LANE_BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+LANE_BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/lane_bank/config.mk) \
+  WORK_HOME=$(abspath $(LANE_BANK_OUT)/orfs) \
+  'DONT_USE_CELLS=$(LANE_BANK_DONT_USE)' \
+  NUM_CORES=$(LANE_BANK_CORES) \
+  OPENROAD_EXE=$(shell command -v openroad) \
+  OPENSTA_EXE=$(shell command -v sta) \
+  YOSYS_EXE=$(shell command -v yosys)
+LANE_BANK_RESULTS = $(LANE_BANK_OUT)/orfs/results/asap7/lane_bank/base
+COMMA = ,
+
+# A stage runs again only when the hash of its inputs, its section of the configuration and the stage before it changes.
+define lane_bank_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(LANE_BANK_DONT_USE)'; sha256sum $(filter-out FORCE,$^) $(1); sed -n '$(2)' flow/lane_bank/config.mk; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: lane_bank-synth lane_bank-floorplan lane_bank-place lane_bank-check FORCE
+FORCE:
+
+# SYNTHESIS
+$(LANE_BANK_OUT)/synth.hash: FORCE
+	$(call lane_bank_stamp,$(LANE_BANK_SOURCES) flow/common/synth.tcl constraints/lane_bank_func.sdc,1$(COMMA)/^# FLOORPLAN/p)
+
+$(LANE_BANK_OUT)/synth.odb: $(LANE_BANK_OUT)/synth.hash
+	$(LANE_BANK_ORFS) clean_synth
+	$(LANE_BANK_ORFS) synth
+	cp $(LANE_BANK_RESULTS)/1_2_yosys.v $(LANE_BANK_OUT)/synth.v
+	cp $(LANE_BANK_RESULTS)/1_synth.odb $@
+
+lane_bank-synth: $(LANE_BANK_OUT)/synth.odb
+
+# FLOORPLAN
+$(LANE_BANK_OUT)/floorplan.hash: $(LANE_BANK_OUT)/synth.hash FORCE
+	$(call lane_bank_stamp,flow/lane_bank/macros.tcl flow/lane_bank/pins.tcl flow/lane_bank/pdn.tcl flow/common/scan_swap.tcl,/^# FLOORPLAN/$(COMMA)/^# PLACEMENT/p)
+
+$(LANE_BANK_OUT)/floorplan.odb: $(LANE_BANK_OUT)/floorplan.hash $(LANE_BANK_OUT)/synth.odb
+	$(LANE_BANK_ORFS) clean_floorplan
+	$(LANE_BANK_ORFS) do-floorplan
+	cp $(LANE_BANK_RESULTS)/2_floorplan.odb $@
+
+lane_bank-floorplan: $(LANE_BANK_OUT)/floorplan.odb
+
+# PLACEMENT
+$(LANE_BANK_OUT)/place.hash: $(LANE_BANK_OUT)/floorplan.hash FORCE
+	$(call lane_bank_stamp,flow/common/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)$$p)
+
+$(LANE_BANK_OUT)/placed.odb: $(LANE_BANK_OUT)/place.hash $(LANE_BANK_OUT)/floorplan.odb
+	$(LANE_BANK_ORFS) clean_place
+	$(LANE_BANK_ORFS) do-place
+	cp $(LANE_BANK_RESULTS)/3_3_place_gp.odb $(LANE_BANK_OUT)/global_placed.odb
+	cp $(LANE_BANK_RESULTS)/3_place.odb $@
+	cp $(LANE_BANK_RESULTS)/3_place.sdc $(LANE_BANK_OUT)/placed.sdc
+
+lane_bank-place: $(LANE_BANK_OUT)/placed.odb
+
+# CHECKS
+lane_bank-check: $(LANE_BANK_OUT)/placed.odb
+	CHECK_ODB=$< CHECK_CONFIG=flow/lane_bank/config.mk openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl

@@ -1,0 +1,46 @@
+include = "signoff/lane_bank.limits.toml"
+design = "designs/lane_bank.json"
+
+[files]
+synth = "build/lane_bank/synth.v"
+odb = "build/lane_bank/final.odb"
+gds = "build/lane_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_bank_func.sdc"]
+vars = { HOLD_TEST_PINS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_bank_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["model/sram/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched after placement, and the clock gates' test enables are joined to test_mode then"
