@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner (SS, 0.63 V, 100 C) in the functional mode with 5% OCV and 28 ps of setup uncertainty, on estimated parasitics until routing. Hold is at the fast corner. Overflow and DRC are blank before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - lane
+     - trial synthesis, COLUMNS 4 and 3
+     -
+     -
+     -
+     -
+     -
+     - 4,287 and 4,421
+     - 001-columns-trial.rst
+   * - 2
+     - lane_bank
+     - global and detailed placement
+     - +95.5
+     - 0
+     -
+     -
+     -
+     - 6,993 (synthesis, with macros)
+     - 002-lane_bank-first-placement.rst
+   * - 3
+     - lane_bank
+     - placement, early sign-off
+     - +68.3
+     - 0
+     - -7.4 (before the clock tree)
+     -
+     -
+     -
+     - 003-lane_bank-new-port.rst
+   * - 4
+     - lane_bank
+     - placement, early sign-off
+     - +110.2
+     - 0
+     - -7.6 (before the clock tree)
+     -
+     -
+     - 4,685 cells, 2,945 macros
+     - 003-lane_bank-new-port.rst
+   * - 5
+     - cowes_gemv
+     - bench and mutants on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 005-bench-and-mutants.rst
