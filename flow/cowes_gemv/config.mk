@@ -1,0 +1,66 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HERE := $(ROOT)/flow/cowes_gemv
+COMMON := $(ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = cowes_gemv
+export DESIGN_NICKNAME = cowes_gemv
+
+# DESIGN
+# lane_bank is a black box, taken from its Liberty view.
+COWES_GEMV_RTL ?= $(ROOT)/rtl/cowes_pkg.sv \
+                  $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) \
+                  $(sort $(wildcard $(ROOT)/rtl/top/*.sv)) \
+                  $(ROOT)/rtl/cowes_gemv.sv
+export VERILOG_FILES = $(COWES_GEMV_RTL)
+export SDC_FILE = $(ROOT)/constraints/cowes_gemv_func.sdc
+
+LANE_BANK_VIEWS ?= $(ROOT)/build/cowes_gemv/abstract
+export ADDITIONAL_LEFS = $(LANE_BANK_VIEWS)/lane_bank.lef
+export ADDITIONAL_LIBS = $(LANE_BANK_VIEWS)/lane_bank_slow.lib
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_BANK_VIEWS)/lane_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_BANK_VIEWS)/lane_bank_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(COMMON)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(HERE)/die.tcl
+export WEST_BAND = 16
+export EAST_MARGIN = 4
+export BAND = 32
+export CHANNEL = 12
+export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
+# The rows stop 1.08 um short of the partitions, which keeps the top's cells off them and clear of their edge pins.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(HERE)/pins.tcl
+export PDN_TCL = $(HERE)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(HERE)/scan.tcl
+# Reset synchronizers and the first stage of each data synchronizer stay plain flops.
+export SCAN_EXCLUDE_PATTERNS = *sync/sync_stage*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# Routability mode spent over a thousand iterations inflating cells without lowering the estimated overflow.
+# The bands and channels are judged by their cut counts and by global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(HERE)/place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

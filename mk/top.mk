@@ -1,0 +1,94 @@
+COWES_GEMV_CORES ?= 8
+COWES_GEMV_OUT ?= build/cowes_gemv
+LANE_BANK_VIEWS ?= $(COWES_GEMV_OUT)/abstract
+LANE_BANK_PLACED ?= $(LANE_BANK_OUT)/placed.odb
+COWES_GEMV_RTL ?= rtl/cowes_pkg.sv \
+                  $(sort $(wildcard rtl/lib/*.sv)) \
+                  $(sort $(wildcard rtl/top/*.sv)) \
+                  rtl/cowes_gemv.sv
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.
+COWES_GEMV_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS_TOOLS = OPENROAD_EXE=$(shell command -v openroad) \
+  OPENSTA_EXE=$(shell command -v sta) \
+  YOSYS_EXE=$(shell command -v yosys)
+
+COWES_GEMV_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/cowes_gemv/config.mk) \
+  WORK_HOME=$(abspath $(COWES_GEMV_OUT)/orfs) \
+  COWES_GEMV_RTL="$(abspath $(COWES_GEMV_RTL))" \
+  LANE_BANK_VIEWS=$(abspath $(LANE_BANK_VIEWS)) \
+  'DONT_USE_CELLS=$(COWES_GEMV_DONT_USE)' \
+  NUM_CORES=$(COWES_GEMV_CORES) \
+  $(ORFS_TOOLS)
+COWES_GEMV_RESULTS = $(COWES_GEMV_OUT)/orfs/results/asap7/cowes_gemv/base
+
+# A stage runs again only when the hash of its inputs, and of the stage before it, changes.
+define cowes_gemv_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(COWES_GEMV_DONT_USE)'; sha256sum $(filter-out FORCE,$^) $(1); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: lane_bank-abstract cowes_gemv-synth cowes_gemv-floorplan cowes_gemv-place cowes_gemv-cuts
+
+# PARTITION VIEWS
+# One session for each corner: with several corners loaded, every view gets the slow clock-to-output.
+$(LANE_BANK_VIEWS)/views.hash: $(LANE_BANK_PLACED) FORCE
+	$(call cowes_gemv_stamp,flow/abstract/views.tcl constraints/lane_bank_func.sdc flow/lane_bank/config.mk)
+
+$(LANE_BANK_VIEWS)/lane_bank.lef: $(LANE_BANK_VIEWS)/views.hash
+	for view in slow:WC fast:BC typical:TC; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
+	    DESIGN_CONFIG=$(abspath flow/lane_bank/config.mk) \
+	    WORK_HOME=$(abspath $(LANE_BANK_VIEWS)/orfs) \
+	    CORNER=$${view#*:} NUM_CORES=2 $(ORFS_TOOLS) \
+	    RUN_SCRIPT=$(abspath flow/abstract/views.tcl) RUN_LOG_NAME_STEM=views_$${view%:*} \
+	    VIEW_ODB=$(abspath $(LANE_BANK_PLACED)) VIEW_SDC=$(abspath constraints/lane_bank_func.sdc) \
+	    VIEW_OUT=$(abspath $(LANE_BANK_VIEWS)) VIEW_CORNER=$${view%:*} >$(LANE_BANK_VIEWS)/views_$${view%:*}.log 2>&1 || exit 1; \
+	  test -s $(LANE_BANK_VIEWS)/lane_bank_$${view%:*}.lib || { echo "no $${view%:*} view, see $(LANE_BANK_VIEWS)/views_$${view%:*}.log"; exit 1; }; \
+	done
+	touch $@
+
+lane_bank-abstract: $(LANE_BANK_VIEWS)/lane_bank.lef
+
+# SYNTHESIS
+$(COWES_GEMV_OUT)/synth.hash: $(LANE_BANK_VIEWS)/views.hash FORCE
+	$(call cowes_gemv_stamp,$(COWES_GEMV_RTL) flow/common/synth.tcl flow/cowes_gemv/config.mk constraints/cowes_gemv_func.sdc)
+
+$(COWES_GEMV_OUT)/synth.odb: $(COWES_GEMV_OUT)/synth.hash $(LANE_BANK_VIEWS)/lane_bank.lef
+	$(COWES_GEMV_ORFS) clean_synth
+	$(COWES_GEMV_ORFS) synth
+	cp $(COWES_GEMV_RESULTS)/1_2_yosys.v $(COWES_GEMV_OUT)/synth.v
+	cp $(COWES_GEMV_RESULTS)/1_synth.odb $@
+
+cowes_gemv-synth: $(COWES_GEMV_OUT)/synth.odb
+
+# FLOORPLAN
+$(COWES_GEMV_OUT)/floorplan.hash: $(COWES_GEMV_OUT)/synth.hash FORCE
+	$(call cowes_gemv_stamp,flow/cowes_gemv/plan.tcl flow/cowes_gemv/die.tcl flow/cowes_gemv/macros.tcl flow/cowes_gemv/pins.tcl flow/cowes_gemv/pdn.tcl flow/cowes_gemv/scan.tcl flow/common/scan_swap.tcl)
+
+$(COWES_GEMV_OUT)/floorplan.odb: $(COWES_GEMV_OUT)/floorplan.hash $(COWES_GEMV_OUT)/synth.odb
+	$(COWES_GEMV_ORFS) clean_floorplan
+	$(COWES_GEMV_ORFS) do-floorplan
+	cp $(COWES_GEMV_RESULTS)/2_floorplan.odb $@
+
+cowes_gemv-floorplan: $(COWES_GEMV_OUT)/floorplan.odb
+
+# PLACEMENT
+$(COWES_GEMV_OUT)/place.hash: $(COWES_GEMV_OUT)/floorplan.hash FORCE
+	$(call cowes_gemv_stamp,flow/cowes_gemv/place.tcl)
+
+$(COWES_GEMV_OUT)/placed.odb: $(COWES_GEMV_OUT)/place.hash $(COWES_GEMV_OUT)/floorplan.odb
+	$(COWES_GEMV_ORFS) clean_place
+	$(COWES_GEMV_ORFS) do-place
+	cp $(COWES_GEMV_RESULTS)/3_3_place_gp.odb $(COWES_GEMV_OUT)/global_placed.odb
+	cp $(COWES_GEMV_RESULTS)/3_place.odb $@
+	cp $(COWES_GEMV_RESULTS)/3_place.sdc $(COWES_GEMV_OUT)/placed.sdc
+
+cowes_gemv-place: $(COWES_GEMV_OUT)/placed.odb
+
+# ROUTING CUTS
+cowes_gemv-cuts: $(COWES_GEMV_OUT)/placed.odb
+	CUTS_ODB=$< openroad -no_init -exit -threads 2 flow/cowes_gemv/cuts.tcl
