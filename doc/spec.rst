@@ -28,9 +28,11 @@ synthesis              ``COLUMNS``  cells   area
 lane alone             4            34,230  4,287 um2
 lane alone             3            35,851  4,421 um2
 ``lane_bank`` in flow  4            30,468  6,993 um2 with SRAMs
+``lane_bank`` in flow  4            33,047  7,286 um2 with SRAMs, with statistics
+``cowes_gemv`` in flow 4            45,259  6,309 um2, partitions as black boxes
 =====================  ===========  ======  ====================
 
-The figures come from the first synthesis runs recorded in runs/. The lane trial and the flow's synthesis of the whole partition use different scripts, so only counts from the same script compare.
+The figures come from the synthesis runs recorded in runs/. The top comes out well above the planned 18,000 cells, mostly in flops: the request queues hold about 3,300, the crossbar registers 1,800, the clock-crossing FIFOs 1,200 and the fill path 640, and synthesis adds about 8,000 buffers. We take 45,000 cells as the top's corrected planned size and about 33,000 as the partition's. The lane trial and the flow's synthesis of the whole partition use different scripts, so only counts from the same script compare.
 
 Partition ports
 ---------------
@@ -231,7 +233,7 @@ west band           16 um             AXI pins, ``noc_clk`` logic, both clock-cr
 
 The width is 16 (west band) + 4 x 141.2 + 3 x 12 + 4 (east margin), and the height 2 x 32 + 2 x 112.3 + 12. The flow rounds these to its grids, which gives a die of 621.3 um by 301.1 um, about 2:1.
 
-Partition size. The four 256x64 SRAMs take 4 x 16.72 x 42 = 2,809 um2 and the two 32x46 SRAMs 136 um2. The plan assumed 26,000 cells. The first flow synthesis gave 30,468 cells, so the plan is corrected to about 30,500 cells, which sized the partition at 141.2 x 112.3 um for 53% utilization.
+Partition size. The four 256x64 SRAMs take 4 x 16.72 x 42 = 2,809 um2 and the two 32x46 SRAMs 136 um2. The plan assumed 26,000 cells. The first flow synthesis gave 30,468 cells, which sized the partition at 141.2 x 112.3 um for 53% utilization, and the partition has since grown to about 33,000 cells with the statistics counters.
 
 Inside a partition the data SRAMs stand along the inner edge in two mirrored pairs (MY and R0). Their signal pins are all on one 42 um side, so each pair faces its pins across an 8 um gap that holds the read multiplexer and address logic, and the row of four is about 85 um long. The tag SRAMs sit in front of the row toward the command pins. ``cmd_``, ``rd_`` and ``core_clk`` are on the inner edge, every other port on the outer edge.
 
