@@ -1,4 +1,3 @@
-# cowes-gemv build: simulation, protocol models, flow stages, sign-off and hand-off views
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
@@ -7,7 +6,8 @@ include $(wildcard mk/sim.mk mk/model.mk mk/flow.mk mk/top.mk mk/checks.mk mk/si
 
 .PHONY: help
 help:
-	@echo "make ci        what CI runs (bench, mutants, lane_bank through placement, early sign-off, floorplan check)"
-	@echo "make bench     build and run every bench run on the RTL"
-	@echo "make model     Murphi protocol models (needs rumur)"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make ci                what CI runs (bench, mutants, lane_bank through placement, early sign-off, checks)"
+	@echo "make bench             build and run every bench run on the RTL"
+	@echo "make model             Murphi protocol models (needs rumur)"
+	@echo "make lane_bank-place   the partition through placement"
+	@echo "make cowes_gemv-place  the top through placement"

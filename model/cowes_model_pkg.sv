@@ -17,6 +17,8 @@ package cowes_model_pkg;
   localparam int ACT_NAN = 3;        // one signalling NaN in the first slice
   localparam int ACT_LARGE = 4;      // accumulators overflow
   localparam int ACT_TINY = 5;       // products underflow
+  localparam int ACT_CANCEL = 6;     // sums that cancel down to their rounding errors
+  localparam int ACT_OVERFLOW = 7;   // positive, deltas overflow to infinity
 
   typedef struct {
     int          lane;
@@ -231,13 +233,19 @@ package cowes_model_pkg;
   endfunction
 
   // Seeds with bit 31 set also place subnormal weights, and with bit 30 set spread the
-  // weights from 2**-23 to 2**5 so that products overflow.
-  function automatic bf16_t weight_value(logic [15:0] bits, logic subnormals, logic wide);
+  // weights from 2**-23 to 2**5 so that products overflow. Seeds with bit 29 set hold
+  // positive weights, and below row address 2**32 powers of two that depend only on the
+  // accumulator, so that activations that cancel also cancel in every accumulator.
+  function automatic bf16_t weight_value(logic [15:0] bits, logic [31:0] seed, logic [36:0] row, int column);
+    if (seed[29] && !row[32])
+      return {1'b0, 8'd126 + 8'(2'(row[1:0] + 2'(column))), 7'b0};
+    if (seed[29])
+      return {1'b0, 8'd125 + 8'(bits[13:12]), bits[6:0]};
     if (bits[11:7] == 5'd0)
       return {bits[15], 15'b0};
-    if (subnormals && bits[11:7] == 5'd1)
+    if (seed[31] && bits[11:7] == 5'd1)
       return {bits[15], 8'h00, bits[6:0] | 7'h01};
-    if (wide)
+    if (seed[30])
       return {bits[15], 8'd104 + 8'({bits[14:12], 2'b00}), bits[6:0]};
     return {bits[15], 8'd118 + 8'(bits[14:12]), bits[6:0]};
   endfunction
@@ -250,15 +258,21 @@ package cowes_model_pkg;
 
     bits = mix64(64'(row) ^ mix64({32'b0, seed}));
     for (int c = 0; c < 4; c++)
-      weights[16*c +: 16] = weight_value(bits[16*c +: 16], seed[31], seed[30]);
+      weights[16*c +: 16] = weight_value(bits[16*c +: 16], seed, row, c);
     return weights;
   endfunction
 
   // ACTIVATIONS
+  // A cancelling token repeats a pattern of eight elements, a, t, b, -b, -a, c, -c, u. The
+  // sum a + t, with low bits set, meets b one to three binades above it, and -b and -a then
+  // leave t with the rounding error of that addition. c quantizes the residual, and u is
+  // small enough to keep it from cancelling to zero.
   function automatic bf16_t act_value(logic [31:0] seed, int kind, int index);
     /* verilator no_inline_task */
     logic [63:0] bits;
+    logic [63:0] pattern;
     bf16_t       normal;
+    logic [7:0]  exponent;
 
     bits = mix64({seed, 32'(index)});
     normal = {bits[15], 8'd123 + 8'(bits[14:12]), bits[6:0]};
@@ -279,6 +293,21 @@ package cowes_model_pkg;
       end
       ACT_LARGE: return {bits[15], 8'd250 + 8'(bits[14:12] & 3'd3), bits[6:0]};
       ACT_TINY: return {bits[15], 8'd1 + 8'(bits[14:12]), bits[6:0]};
+      ACT_CANCEL: begin
+        pattern = mix64({seed ^ 32'h00c0_ffee, 32'(index / 8)});
+        exponent = 8'd120 + 8'(pattern[2:0]);
+        case (index % 8)
+          0: return {pattern[3], exponent, pattern[14:8]};
+          1: return {pattern[4], exponent - 8'd16 - 8'(pattern[18:16]), pattern[30:24]};
+          2: return {pattern[5], exponent + 8'd1 + 8'(pattern[20:19] % 2'd3), pattern[38:32]};
+          3: return {!pattern[5], exponent + 8'd1 + 8'(pattern[20:19] % 2'd3), pattern[38:32]};
+          4: return {!pattern[3], exponent, pattern[14:8]};
+          5: return {pattern[6], exponent - 8'd1 - 8'(pattern[22:21]), pattern[46:40]};
+          6: return {!pattern[6], exponent - 8'd1 - 8'(pattern[22:21]), pattern[46:40]};
+          default: return {pattern[7], exponent - 8'd18 - 8'(pattern[25:23]), pattern[54:48]};
+        endcase
+      end
+      ACT_OVERFLOW: return {1'b0, 8'd242 + 8'(bits[13:12] % 2'd3), bits[6:0]};
       default: ;
     endcase
     return normal;

@@ -2,9 +2,13 @@ module cowes_gemv_tb;
   import cowes_model_pkg::*;
 
   localparam int LANES = 8;
+  localparam int BANKS = 8;
+  localparam int SETS = 32;
+  localparam int WAYS = 4;
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 20000;      // core cycles without any handshake
   localparam int CONFIG_BEAT = 63;         // beat number of a token's configuration packet
+  localparam int EGRESS_DEPTH = 32;        // core cycles from a delta grant to the port, with margin
   localparam string GOLDEN = "tests/cases/return_timeline_golden.txt";
 
   typedef struct {
@@ -172,6 +176,14 @@ module cowes_gemv_tb;
   logic [2:0]  delta_held_dest;
   logic        delta_held_last;
   logic        delta_held_user;
+  longint      beat_cycle;                 // last delta or statistics beat
+  longint      lane_beat_cycle[LANES];
+  longint      stall_cycle;                // last cycle with tvalid and not tready
+
+  // Replacement model
+  logic [21:0] cache_tag[BANKS][SETS][WAYS];
+  logic        cache_valid[BANKS][SETS][WAYS];
+  logic [2:0]  cache_older[BANKS][SETS];  // root, ways 0 and 1, ways 2 and 3
 
   // Timeline
   timeline_event_t timeline[$];
@@ -201,9 +213,12 @@ module cowes_gemv_tb;
     delta_held_dest = 3'd0;
     delta_held_last = 1'b0;
     delta_held_user = 1'b0;
+    beat_cycle = -1000;
+    stall_cycle = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       stats_pending[lane] = 0;
       tokens_done[lane] = 0;
+      lane_beat_cycle[lane] = -1000;
     end
     timeline_on = 1'b0;
     s_axis_act_tvalid = 1'b0;
@@ -339,8 +354,11 @@ module cowes_gemv_tb;
         stats_taken(m_axis_delta_tdest, m_axis_delta_tlast, m_axis_delta_tdata);
       else
         delta_taken(m_axis_delta_tdest, m_axis_delta_tlast, m_axis_delta_tdata);
+      check_spacing(m_axis_delta_tdest);
       last_progress = core_cycle;
     end
+    if (!core_rst_n || (m_axis_delta_tvalid && !m_axis_delta_tready))
+      stall_cycle = core_cycle;
 
     if (delta_waiting && core_rst_n && !core_reset_seen
         && (!m_axis_delta_tvalid || m_axis_delta_tdata != delta_held_data
@@ -357,6 +375,18 @@ module cowes_gemv_tb;
     delta_random = next_random(delta_random);
     m_axis_delta_tready <= checking && !delta_hold && delta_random % 100 < 32'(delta_ready_percent);
   end
+
+  // A beat leaves a fixed time after its grant unless the output register stalled, so
+  // beats that met no stall keep the grant spacing, four cycles between any two beats and
+  // six between two beats of one lane.
+  function automatic void check_spacing(logic [2:0] lane);
+    if (beat_cycle - stall_cycle > EGRESS_DEPTH && core_cycle - beat_cycle < 4)
+      fail($sformatf("delta beats %0d cycles apart, 4 at least", core_cycle - beat_cycle));
+    if (lane_beat_cycle[lane] - stall_cycle > EGRESS_DEPTH && core_cycle - lane_beat_cycle[lane] < 6)
+      fail($sformatf("lane %0d sent two beats %0d cycles apart, 6 at least", lane, core_cycle - lane_beat_cycle[lane]));
+    beat_cycle = core_cycle;
+    lane_beat_cycle[lane] = core_cycle;
+  endfunction
 
   function automatic void delta_taken(logic [2:0] lane, logic last, logic [255:0] data);
     delta_beat_t want;
@@ -559,6 +589,60 @@ module cowes_gemv_tb;
     act_queue.push_back(beat);
   endfunction
 
+  // REPLACEMENT MODEL
+  function automatic void cache_clear();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int set = 0; set < SETS; set++) begin
+        cache_older[bank][set] = 3'b000;
+        for (int way = 0; way < WAYS; way++)
+          cache_valid[bank][set][way] = 1'b0;
+      end
+  endfunction
+
+  function automatic void cache_touch(int bank, int set, int way);
+    cache_older[bank][set][0] = way < 2;
+    if (way < 2)
+      cache_older[bank][set][1] = way == 0;
+    else
+      cache_older[bank][set][2] = way == 2;
+  endfunction
+
+  // Returns 1 on a miss, which fills the lowest invalid way or else the pseudo-LRU way
+  function automatic logic cache_access(logic [29:0] block);
+    int bank;
+    int set;
+    int victim;
+    bank = int'(block[2:0]);
+    set = int'(block[7:3]);
+    for (int way = 0; way < WAYS; way++)
+      if (cache_valid[bank][set][way] && cache_tag[bank][set][way] == block[29:8]) begin
+        cache_touch(bank, set, way);
+        return 1'b0;
+      end
+    victim = -1;
+    for (int way = WAYS - 1; way >= 0; way--)
+      if (!cache_valid[bank][set][way])
+        victim = way;
+    if (victim < 0)
+      victim = cache_older[bank][set][0] ? (cache_older[bank][set][2] ? 3 : 2) : (cache_older[bank][set][1] ? 1 : 0);
+    cache_valid[bank][set][victim] = 1'b1;
+    cache_tag[bank][set][victim] = block[29:8];
+    cache_touch(bank, set, victim);
+    return 1'b1;
+  endfunction
+
+  function automatic int token_misses(int id);
+    token_t token;
+    int     misses;
+    token = tokens[id];
+    misses = 0;
+    for (int n = 0; n < 4 * token.input_length; n += 8)
+      misses += int'(cache_access(30'((token.a_base + 33'(n)) >> 3)));
+    for (int n = 0; n < 4 * token.output_length; n += 8)
+      misses += int'(cache_access(30'((token.b_base + 33'(n)) >> 3)));
+    return misses;
+  endfunction
+
   // WAITS AND RESETS
   task automatic settle();
     #(core_period_ns * 0.3ns);
@@ -575,10 +659,7 @@ module cowes_gemv_tb;
     settle();
   endtask
 
-  // A token has started once it has sent a delta beat. A configuration that waits in the
-  // ingress for a lane of an unstarted group makes that lane start alone, and its group
-  // may then leave without it on the next token, so grouped tokens are configured only
-  // after the tokens before them have started.
+  // A token has started once it has sent a delta beat
   task automatic wait_started(int ids[$]);
     foreach (ids[i])
       while (!token_lost[ids[i]] && deltas_left[ids[i]] == tokens[ids[i]].output_length / 16)
@@ -840,6 +921,7 @@ module cowes_gemv_tb;
   // MERGED AND CONFLICTING READS
   task automatic run_merge();
     int          ids[$];
+    int          latency[2];
     logic [32:0] offsets[LANES];
     logic [32:0] a_base;
     logic [32:0] b_base;
@@ -856,7 +938,6 @@ module cowes_gemv_tb;
       foreach (ids[i])
         push_config(ids[i]);
       push_interleaved(ids);
-      wait_started(ids);
     end
 
     // Two groups on one adapter, the second a slice behind
@@ -875,6 +956,28 @@ module cowes_gemv_tb;
         if (lane >= 4 || b > 0)
           push_beats(ids[lane], b, b + 1);
     wait_quiet();
+
+    // Two lanes in conflict
+    // Lanes 3 and 6 read rows 64 apart in step, so every read of one meets a read of the
+    // other in the same bank. Round robin serves them in turn, and after a warm-up token
+    // their longest hit latencies differ by a cycle at most.
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      ids.push_back(new_token(3, 7, 8'h48, 0, 256, 64, a_base + 33'd4096, b_base + 33'd4096));
+      ids.push_back(new_token(6, 7, 8'h48, 0, 256, 64, a_base + 33'd4160, b_base + 33'd4160));
+      foreach (ids[i])
+        push_config(ids[i]);
+      push_interleaved(ids);
+      wait_quiet();
+      push_stats(3);
+      push_stats(6);
+      wait_quiet();
+    end
+    latency[0] = int'(stats_log[3][$][47:32]);
+    latency[1] = int'(stats_log[6][$][47:32]);
+    $display("conflicting lanes 3 and 6: hit latency %0d and %0d cycles", latency[0], latency[1]);
+    if (latency[0] > latency[1] + 1 || latency[1] > latency[0] + 1)
+      fail($sformatf("lanes 3 and 6 in conflict report hit latencies of %0d and %0d cycles", latency[0], latency[1]));
   endtask
 
   // FILLS INTO ONE SET
@@ -900,6 +1003,37 @@ module cowes_gemv_tb;
       wait_started(ids);
     end
     wait_quiet();
+    run_replacement();
+  endtask
+
+  // REPLACEMENT ORDER
+  // One token at a time touches each set once, so its reads follow from the pseudo-LRU
+  // rule. The down-projection fills sets 0 to 3 of every bank and the up-projection set 20,
+  // and the first tag is 0 so that the bottom of the window is cached too.
+  task automatic run_replacement();
+    int          id;
+    int          misses;
+    int          reads;
+    logic [21:0] a_tags[7];
+    logic [21:0] b_tags[7];
+
+    a_tags = '{22'd0, 22'd1, 22'd2, 22'd3, 22'd4, 22'd0, 22'd4};
+    b_tags = '{22'h40, 22'h41, 22'h42, 22'h43, 22'h40, 22'h44, 22'h40};
+    host.latency_min = 8;
+    host.latency_max = 16;
+    push_window(4'h4);
+    cache_clear();
+    for (int t = 0; t < 7; t++) begin
+      id = new_token(t % LANES, t % LANES, 8'h00, 0, 64, 16, {a_tags[t], 11'd0}, {b_tags[t], 5'd20, 6'd0});
+      push_config(id);
+      push_beats(id, 0, 1);
+      misses = token_misses(id);
+      reads = host.reads_accepted;
+      wait_quiet();
+      if (host.reads_accepted - reads != misses)
+        fail($sformatf("token %0d of the replacement order made %0d reads, %0d expected", t,
+                       host.reads_accepted - reads, misses));
+    end
   endtask
 
   // BACK-TO-BACK TOKENS
@@ -1081,6 +1215,9 @@ module cowes_gemv_tb;
   // WHOLE TOKENS ONE LANE AFTER ANOTHER
   task automatic run_serial();
     int ids[$];
+    int first;
+    int chased;
+    int excluded;
 
     push_window(4'h8);
     for (int lane = 0; lane < LANES; lane++)
@@ -1090,8 +1227,8 @@ module cowes_gemv_tb;
       push_beats(ids[i], 0, 31);
     end
 
-    // Whole tokens that fit in the buffer arm and wait for their group
-    wait_quiet();
+    // Whole tokens that fit in the buffer arm and wait for their group, and lanes of the
+    // first round that were started alone must not count as started for this one
     ids.delete();
     for (int lane = 0; lane < LANES; lane++)
       ids.push_back(new_token(lane, 6, 8'hff, random_between(-6, 6), 128, 16, adapter_a(1), adapter_b(1)));
@@ -1099,7 +1236,38 @@ module cowes_gemv_tb;
       push_config(ids[i]);
       push_beats(ids[i], 0, 31);
     end
-    wait_quiet();
+
+    // Statistics right behind a delta beat
+    // The lanes of a group finish together, so the last lane granted still holds its delta
+    // beat when a statistics packet sent on the first beat reaches it. The next group
+    // leaves that lane out, so that its last lane is the one before.
+    chased = -1;
+    for (int round = 0; round < LANES; round++) begin
+      if (round > 0) begin
+        ids.delete();
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane != chased)
+            ids.push_back(new_token(lane, 7, ~(8'd1 << chased), random_between(-6, 6), 128, 16,
+                                    adapter_a(1), adapter_b(1)));
+        foreach (ids[i]) begin
+          push_config(ids[i]);
+          push_beats(ids[i], 0, 31);
+        end
+      end
+      first = -1;
+      while (first < 0) begin
+        @(posedge core_clk);
+        foreach (ids[i])
+          if (deltas_left[ids[i]] == 0)
+            first = tokens[ids[i]].lane;
+      end
+      excluded = chased;
+      chased = (first + LANES - 1) % LANES;
+      if (chased == excluded)
+        chased = (chased + LANES - 1) % LANES;
+      push_stats(chased);
+      wait_quiet();
+    end
   endtask
 
   // WINDOW CHANGE
@@ -1175,6 +1343,20 @@ module cowes_gemv_tb;
       for (int lane = 0; lane < LANES; lane++)
         ids.push_back(new_token(lane, lane, 8'h00, scales[(lane + 3 * round) % LANES], 64 * (1 + round % 2), 32,
                                 adapter_a(lane), adapter_b(lane), kinds[(lane + 3 * round) % LANES]));
+      foreach (ids[i])
+        push_config(ids[i]);
+      push_interleaved(ids);
+    end
+
+    // Cancellation and overflow on every lane, over positive weights
+    wait_quiet();
+    host.mem_seed = 32'h2000_0e0e;
+    push_window(4'hc);
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      for (int lane = 0; lane < LANES; lane++)
+        ids.push_back(new_token(lane, lane, 8'h00, random_between(-2, 2), 64 * (1 + (lane / 2 + round) % 2), 32,
+                                adapter_a(lane), adapter_b(lane), (lane + round) % 2 == 0 ? ACT_CANCEL : ACT_OVERFLOW));
       foreach (ids[i])
         push_config(ids[i]);
       push_interleaved(ids);

@@ -1,4 +1,4 @@
-# Columns step on 0.432 um, a multiple of the site width and the M5 pitch, so that the partitions' edge pins stay on the
+# Channels round down to the grids, since 12 um is their upper limit. Columns step on 0.432 um, a multiple of the site width and the M5 pitch, so that the partitions' edge pins stay on the
 # top's tracks. Rows step on whole cell rows, and the core keeps four rows clear of the die edge.
 set master [[ord::get_db] findMaster lane_bank]
 if {$master eq "NULL"} { error "no lane_bank abstract is loaded" }
@@ -10,8 +10,8 @@ set site_width 0.054
 set margin 1.08
 
 set west [expr {round($::env(WEST_BAND) / $column_grid) * $column_grid}]
-set column_pitch [expr {ceil(($partition_width + $::env(CHANNEL)) / $column_grid - 1e-6) * $column_grid}]
-set channel [expr {ceil($::env(CHANNEL) / $row_grid - 1e-6) * $row_grid}]
+set column_pitch [expr {floor(($partition_width + $::env(CHANNEL)) / $column_grid + 1e-6) * $column_grid}]
+set channel [expr {floor($::env(CHANNEL) / $row_grid + 1e-6) * $row_grid}]
 set south [expr {ceil($::env(BAND) / $row_grid - 1e-6) * $row_grid}]
 set north_row [expr {$south + $partition_height + $channel}]
 
