@@ -19,6 +19,7 @@ package cowes_model_pkg;
   localparam int ACT_TINY = 5;       // products underflow
   localparam int ACT_CANCEL = 6;     // sums that cancel down to their rounding errors
   localparam int ACT_OVERFLOW = 7;   // positive, deltas overflow to infinity
+  localparam int ACT_ZERO = 8;       // zeros and subnormals of either sign
 
   typedef struct {
     int          lane;
@@ -235,7 +236,9 @@ package cowes_model_pkg;
   // Seeds with bit 31 set also place subnormal weights, and with bit 30 set spread the
   // weights from 2**-23 to 2**5 so that products overflow. Seeds with bit 29 set hold
   // positive weights, and below row address 2**32 powers of two that depend only on the
-  // accumulator, so that activations that cancel also cancel in every accumulator.
+  // accumulator, so that activations that cancel also cancel in every accumulator. Seeds
+  // with bit 23 set make one weight in 32 an infinity from row address 2**32 upward, where
+  // the up-projection rows lie, so that each delta meets at most a few of them.
   function automatic bf16_t weight_value(logic [15:0] bits, logic [31:0] seed, logic [36:0] row, int column);
     if (seed[29] && !row[32])
       return {1'b0, 8'd126 + 8'(2'(row[1:0] + 2'(column))), 7'b0};
@@ -243,6 +246,8 @@ package cowes_model_pkg;
       return {1'b0, 8'd125 + 8'(bits[13:12]), bits[6:0]};
     if (bits[11:7] == 5'd0)
       return {bits[15], 15'b0};
+    if (seed[23] && row[32] && bits[11:7] == 5'd1)
+      return {bits[15], 15'h7f80};
     if (seed[31] && bits[11:7] == 5'd1)
       return {bits[15], 8'h00, bits[6:0] | 7'h01};
     if (seed[30])
@@ -308,6 +313,7 @@ package cowes_model_pkg;
         endcase
       end
       ACT_OVERFLOW: return {1'b0, 8'd242 + 8'(bits[13:12] % 2'd3), bits[6:0]};
+      ACT_ZERO: return {bits[15], 8'h00, bits[18:16] == 3'd0 ? bits[6:0] | 7'h01 : 7'h00};
       default: ;
     endcase
     return normal;

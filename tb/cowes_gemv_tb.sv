@@ -827,8 +827,8 @@ module cowes_gemv_tb;
         fail($sformatf("lane %0d missed %0d times on a warm cache", lane, report[63:48]));
       if (report[47:32] != 16'd9)
         fail($sformatf("lane %0d reports a hit latency of %0d cycles on merged reads, 9 expected", lane, report[47:32]));
-      if (report[31:0] < 32'(4 * 1024))
-        fail($sformatf("lane %0d reports a down-projection of %0d cycles for 4096 rows", lane, report[31:0]));
+      if (report[31:0] != 32'(4 * 1024))
+        fail($sformatf("lane %0d reports a down-projection of %0d cycles for 4096 hits, 4096 expected", lane, report[31:0]));
       if (int'(report[31:0]) > downproj_cycles)
         downproj_cycles = int'(report[31:0]);
       if (int'(report[47:32]) > hit_latency)
@@ -1003,27 +1003,60 @@ module cowes_gemv_tb;
       wait_started(ids);
     end
     wait_quiet();
+    run_locked_ways();
     run_replacement();
+  endtask
+
+  // LOCKED WAYS
+  // Four lanes in step miss together on four blocks of each set of a flushed cache. Each
+  // allocation must avoid the ways that the fills before it hold, so every block is read once.
+  task automatic run_locked_ways();
+    int          ids[$];
+    int          misses;
+    int          reads;
+    logic [32:0] a_base;
+    logic [32:0] b_base;
+
+    a_base = 33'h0_0300_0000;
+    b_base = 33'h1_0300_0400;
+    push_window(4'h4);
+    cache_clear();
+    misses = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      ids.push_back(new_token(lane, 7, 8'h0f, random_between(-6, 6), 64, 16,
+                              a_base + 33'(2048 * lane), b_base + 33'(2048 * lane)));
+      misses += token_misses(ids[lane]);
+    end
+    reads = host.reads_accepted;
+    foreach (ids[i])
+      push_config(ids[i]);
+    push_interleaved(ids);
+    wait_quiet();
+    if (host.reads_accepted - reads != misses)
+      fail($sformatf("four lanes missing together on four blocks a set made %0d reads, %0d expected",
+                     host.reads_accepted - reads, misses));
   endtask
 
   // REPLACEMENT ORDER
   // One token at a time touches each set once, so its reads follow from the pseudo-LRU
   // rule. The down-projection fills sets 0 to 3 of every bank and the up-projection set 20,
-  // and the first tag is 0 so that the bottom of the window is cached too.
+  // and the first tag is 0 so that the bottom of the window is cached too. The last two
+  // tokens read blocks of ways 1 and 3 again after a victim in way 0 or 2 has rewritten the
+  // tag word that they share.
   task automatic run_replacement();
     int          id;
     int          misses;
     int          reads;
-    logic [21:0] a_tags[7];
-    logic [21:0] b_tags[7];
+    logic [21:0] a_tags[9];
+    logic [21:0] b_tags[9];
 
-    a_tags = '{22'd0, 22'd1, 22'd2, 22'd3, 22'd4, 22'd0, 22'd4};
-    b_tags = '{22'h40, 22'h41, 22'h42, 22'h43, 22'h40, 22'h44, 22'h40};
+    a_tags = '{22'd0, 22'd1, 22'd2, 22'd3, 22'd4, 22'd0, 22'd4, 22'd1, 22'd3};
+    b_tags = '{22'h40, 22'h41, 22'h42, 22'h43, 22'h40, 22'h44, 22'h40, 22'h43, 22'h41};
     host.latency_min = 8;
     host.latency_max = 16;
     push_window(4'h4);
     cache_clear();
-    for (int t = 0; t < 7; t++) begin
+    for (int t = 0; t < 9; t++) begin
       id = new_token(t % LANES, t % LANES, 8'h00, 0, 64, 16, {a_tags[t], 11'd0}, {b_tags[t], 5'd20, 6'd0});
       push_config(id);
       push_beats(id, 0, 1);
@@ -1327,7 +1360,11 @@ module cowes_gemv_tb;
     int ids[$];
     int kinds[LANES];
     int scales[LANES];
+    int infinity_kinds[4];
+    int infinity_scales[4];
 
+    infinity_kinds = '{ACT_NORMAL, ACT_ZERO, ACT_NAN, ACT_INFINITE};
+    infinity_scales = '{3, -5, 7, -2};
     kinds = '{ACT_FLUSH, ACT_NORMAL, ACT_NORMAL, ACT_LARGE, ACT_INFINITE, ACT_NAN, ACT_TINY, ACT_NORMAL};
     scales = '{-126, 127, -128, 0, 0, 0, 110, -122};
     host.mem_seed = 32'h8000_0c0c;
@@ -1357,6 +1394,24 @@ module cowes_gemv_tb;
       for (int lane = 0; lane < LANES; lane++)
         ids.push_back(new_token(lane, lane, 8'h00, random_between(-2, 2), 64 * (1 + (lane / 2 + round) % 2), 32,
                                 adapter_a(lane), adapter_b(lane), (lane + round) % 2 == 0 ? ACT_CANCEL : ACT_OVERFLOW));
+      foreach (ids[i])
+        push_config(ids[i]);
+      push_interleaved(ids);
+    end
+
+    // Infinite up-projection weights on every lane
+    // Each lane takes each kind in turn, so that every column multiplies infinite weights by
+    // a finite and by a zero h, and every rounder meets NaN deltas. The scale is never 0
+    // here, because a rounder that takes a NaN for a number passes the canonical NaN
+    // through unchanged at that scale.
+    wait_quiet();
+    host.mem_seed = 32'h0080_0f0f;
+    push_window(4'hc);
+    for (int round = 0; round < 4; round++) begin
+      ids.delete();
+      for (int lane = 0; lane < LANES; lane++)
+        ids.push_back(new_token(lane, lane, 8'h00, infinity_scales[(lane + round) % 4], 64, 32,
+                                adapter_a(lane), adapter_b(lane), infinity_kinds[(lane + round) % 4]));
       foreach (ids[i])
         push_config(ids[i]);
       push_interleaved(ids);
