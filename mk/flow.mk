@@ -26,7 +26,7 @@ define lane_bank_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: lane_bank-synth lane_bank-floorplan lane_bank-place lane_bank-check FORCE
+.PHONY: lane_bank-synth lane_bank-floorplan lane_bank-place lane_bank-cts lane_bank-route lane_bank-final lane_bank-check FORCE
 FORCE:
 
 # SYNTHESIS
@@ -54,7 +54,7 @@ lane_bank-floorplan: $(LANE_BANK_OUT)/floorplan.odb
 
 # PLACEMENT
 $(LANE_BANK_OUT)/place.hash: $(LANE_BANK_OUT)/floorplan.hash FORCE
-	$(call lane_bank_stamp,flow/common/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)$$p)
+	$(call lane_bank_stamp,flow/common/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
 $(LANE_BANK_OUT)/placed.odb: $(LANE_BANK_OUT)/place.hash $(LANE_BANK_OUT)/floorplan.odb
 	$(LANE_BANK_ORFS) clean_place
@@ -64,6 +64,45 @@ $(LANE_BANK_OUT)/placed.odb: $(LANE_BANK_OUT)/place.hash $(LANE_BANK_OUT)/floorp
 	cp $(LANE_BANK_RESULTS)/3_place.sdc $(LANE_BANK_OUT)/placed.sdc
 
 lane_bank-place: $(LANE_BANK_OUT)/placed.odb
+
+# CLOCK TREE
+$(LANE_BANK_OUT)/cts.hash: $(LANE_BANK_OUT)/place.hash FORCE
+	$(call lane_bank_stamp,flow/lane_bank/cts_pre.tcl flow/lane_bank/cts_post.tcl constraints/lane_bank_func.sdc,/^# CLOCK TREE/$(COMMA)/^# ROUTING/p)
+
+$(LANE_BANK_OUT)/cts.odb: $(LANE_BANK_OUT)/cts.hash $(LANE_BANK_OUT)/placed.odb
+	$(LANE_BANK_ORFS) clean_cts
+	$(LANE_BANK_ORFS) do-cts
+	cp $(LANE_BANK_RESULTS)/4_cts.odb $@
+	cp $(LANE_BANK_RESULTS)/4_cts.sdc $(LANE_BANK_OUT)/cts.sdc
+
+lane_bank-cts: $(LANE_BANK_OUT)/cts.odb
+
+# ROUTING
+# Global routing stops on overflow, before detailed routing starts.
+$(LANE_BANK_OUT)/route.hash: $(LANE_BANK_OUT)/cts.hash FORCE
+	$(call lane_bank_stamp,flow/lane_bank/fill.tcl,/^# ROUTING/$(COMMA)$$p)
+
+$(LANE_BANK_OUT)/routed.odb: $(LANE_BANK_OUT)/route.hash $(LANE_BANK_OUT)/cts.odb
+	$(LANE_BANK_ORFS) clean_route
+	$(LANE_BANK_ORFS) do-5_1_grt
+	cp $(LANE_BANK_RESULTS)/5_1_grt.odb $(LANE_BANK_OUT)/global_routed.odb
+	$(LANE_BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LANE_BANK_RESULTS)/5_route.odb $@
+	cp $(LANE_BANK_RESULTS)/5_route.sdc $(LANE_BANK_OUT)/routed.sdc
+
+lane_bank-route: $(LANE_BANK_OUT)/routed.odb
+
+# FINISHING
+$(LANE_BANK_OUT)/final.odb: $(LANE_BANK_OUT)/routed.odb
+	$(LANE_BANK_ORFS) clean_finish
+	$(LANE_BANK_ORFS) do-finish
+	$(LANE_BANK_ORFS) do-gds
+	cp $(LANE_BANK_RESULTS)/6_final.gds $(LANE_BANK_OUT)/final.gds
+	cp $(LANE_BANK_RESULTS)/6_final.v $(LANE_BANK_OUT)/final.v
+	cp $(LANE_BANK_RESULTS)/6_final.sdc $(LANE_BANK_OUT)/final.sdc
+	cp $(LANE_BANK_RESULTS)/6_final.odb $@
+
+lane_bank-final: $(LANE_BANK_OUT)/final.odb
 
 # CHECKS
 lane_bank-check: $(LANE_BANK_OUT)/placed.odb

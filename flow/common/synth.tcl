@@ -2,6 +2,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# MAPPING CELLS
+# Cells in SYNTH_DONT_USE are kept from mapping here and left to timing repair.
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  foreach cell $::env(SYNTH_DONT_USE) {
+    lappend lib_dont_use_args -dont_use $cell
+    lappend abc_args -dont_use $cell
+  }
+}
+
 # COARSE
 synth -run :fine
 convert_liberty_areas

@@ -37,6 +37,7 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
+export SYNTH_DONT_USE = *_ASAP7_75t_SL  # SLVT only in repair
 
 # FLOORPLAN
 export DIE_AREA = 0 0 141.156 112.32
@@ -56,3 +57,16 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HERE)/cts_post.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl
