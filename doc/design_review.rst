@@ -69,17 +69,17 @@ First review
      - The middle channel and the bands lack routing tracks.
      - serious
      - Requests at the outer edge, miss records on the bank output, 32 um bands, cuts at most 80% of usable tracks, a die of about 2:1 (576 x 282 um in the plan, 621 x 301 um once the partition was sized from its trial synthesis).
-     - top floorplan script's cut counts, global route of the top
+     - flow/cowes_gemv/cuts.tcl (``make cowes_gemv-cuts``) on the placed top; global route of the top is still to come
    * - R12
      - The skew budget leaves no room for OCV.
      - serious
      - Pin match 15 ps and partition skew 25 ps, 81 ps with OCV.
-     - flat clock report
+     - not covered yet: the flat clock script is still to be written (signoff/pending, flat-clock-targets)
    * - R13
      - Four data SRAMs do not fit the inner edge as drawn.
      - serious
      - Two mirrored pairs with pins facing across an 8 um gap, row about 85 um.
-     - partition floorplan script, scripts/check_floorplan.py
+     - flow/lane_bank/macros.tcl, scripts/check_floorplan.tcl
    * - R14
      - Activation ready is combinational from ``tdest``.
      - minor

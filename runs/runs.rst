@@ -58,7 +58,7 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 003-lane_bank-new-port.rst
    * - 5
      - cowes_gemv
-     - bench and mutants on RTL
+     - bench and mutants on RTL (25 of 30, then 30 of 30)
      -
      -
      -
@@ -66,3 +66,53 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      -
      -
      - 005-bench-and-mutants.rst
+   * - 6
+     - cowes_gemv
+     - placement
+     - -105.4
+     - -6,103.7
+     - -0.3 (before the clock tree)
+     -
+     -
+     - 7,476
+     - 004-cowes_gemv-first-placement.rst
+   * - 7
+     - cowes_gemv
+     - placement with the cluster fenced
+     - -194.8
+     - -8,422.9
+     - -0.3 (before the clock tree)
+     -
+     -
+     -
+     - 006-cowes_gemv-cluster-fence.rst
+   * - 8
+     - lane_bank
+     - placement, no SLVT in synthesis
+     - +23.4
+     - 0
+     - -3.9 (before the clock tree)
+     -
+     -
+     - 7,278 (synthesis, with macros)
+     - 007-lane_bank-clock-tree-and-route.rst
+   * - 9
+     - lane_bank
+     - clock tree
+     - +1.3
+     - 0
+     - +9.6
+     -
+     -
+     -
+     - 007-lane_bank-clock-tree-and-route.rst
+   * - 10
+     - lane_bank
+     - global route, first detailed route pass
+     - +13.6
+     - 0
+     - 0 violations
+     - 0
+     - 11,344 after pass 1
+     -
+     - 007-lane_bank-clock-tree-and-route.rst

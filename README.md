@@ -4,33 +4,44 @@ cowes-gemv is a multi-adapter LoRA GEMV unit for decode. Eight lanes each take o
 
 ![placed top](runs/cowes_gemv_placed.png)
 
-The placed top (run 6): eight partitions in grey in two rows, the top row mirrored, with the top's own cells in the channels and bands, coloured by unit.
+The placed top (run 6): the eight partitions in grey in two rows, the top row mirrored, and the top's own cells in the channels and bands, coloured by unit (the arbitration cluster in purple along the middle channel).
 
 ## Status
 
-The RTL, the bench and both levels through placement are done. Nothing is routed or signed off yet, and the design is not signed off. The figures below come from commit shown in each run record under runs/; the table of runs is runs/runs.rst.
+Not signed off. The RTL, the bench and the protocol models are done, and both levels have been placed on their floorplans. The partition has a clock tree and a global route, but detailed routing has not converged, and the top misses setup by 105 ps after placement. No level has been routed, streamed to GDS or run through the whole `signoff run`.
+
+The bench figures come from commit 826cd40, the partition's from e844cf1 (runs 8 to 10) and the top's from 4695804 (run 6). runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps | lane_bank placed +110.2 ps; cowes_gemv placed RUN6_WNS | 4, 6 |
-| hold at FF | met after repair | not yet (no clock tree) | |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +13.6 ps after global route; cowes_gemv -105.4 ps after placement | 10, 6 |
+| hold at FF | no violation | lane_bank none after global route; cowes_gemv not yet (no clock tree) | 10 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
-| SLVT share | at most 28% per level | lane_bank 23.1% placed; cowes_gemv RUN6_SLVT | 4, 6 |
-| partition utilization | 53% | 50.3% placed (before clock tree and repair) | 4 |
-| outline | about 2:1 | 621.3 x 301.1 um, 2.06:1 | 4 |
-| channels | at most 12 um | RUN6_CHANNEL | 6 |
-| pins | streams north, AXI west, clock southwest | placed so by flow/*/pins.tcl, checked for lane_bank by scripts/check_floorplan.tcl | 4 |
-| clock insertion and skew | 595 ps, 100 ps | not yet (no clock tree) | |
+| SLVT share | at most 28% per level | lane_bank 0.6% after its clock tree; cowes_gemv 22.7% placed | 9, 6 |
+| partition utilization | 53% | 54% after clock tree and global route | 10 |
+| outline | about 2:1 | 621.3 x 301.1 um, 2.06:1 | 6 |
+| channels | at most 12 um | 12.15 and 12.20 um in run 6; the floorplan now rounds down to 11.88 um, not yet placed | 6 |
+| pins | streams north, AXI west, clock southwest | placed so by flow/*/pins.tcl; checked for lane_bank by scripts/check_floorplan.tcl | 8 |
+| clock insertion and skew, flat | 595 ps and 100 ps | not yet; lane_bank alone 253 to 296 ps and 43 ps at SS | 9 |
 | static IR drop | 3% in all, 1.5% per level | not yet | |
-| layers | partitions M1-M6, top M1-M7 | set in the flow configurations | |
-| cells (estimate) | 26,000 and 18,000 | about 33,000 and 45,000 (corrected planned sizes) | 4, 6 |
+| layers | partitions M1-M6, top M1-M7 | set in the flow configurations; lane_bank global route uses M2-M6 | 10 |
+| cells (estimates) | 26,000 and 18,000 | about 33,000 and 45,000, the corrected planned sizes | 8, 6 |
 
 ## Closed and open
 
-Closed: specification and interface, design review table, Murphi models of the miss protocol (`make model`), the full RTL at `COLUMNS` = 4, the reference model and the self-checking bench (twelve runs pass, figures met), the four-state reset run, both levels through placement on their floorplans, and early sign-off of both levels.
+Closed:
+- the specification, the interface, the integration notes and the design review table, with the second review's cases
+- the Murphi models of the miss protocol (`make model`), whose finding is in the specification
+- the full RTL at `COLUMNS` = 4, set from the trial synthesis of both values
+- the reference model and the self-checking bench: twelve runs pass, mutants and coverage pass at both levels' draws
+- the four-state reset run and the Vt-mix check, each seen to fail on a bad input
+- both levels through placement on their designed floorplans, early sign-off of both, and CI
 
-Open, with figures in signoff/pending and tb/pending: clock trees, routing, GDS, the whole `signoff run` at each level, static IR drop, flat timing, and the project's own scripts for the targets that `signoff` does not measure.
+Open, each with its figure in signoff/pending:
+- the top's grant loop misses setup by 105.4 ps after placement (runs/006 gives the cause and the next step)
+- lane_bank's detailed route, GDS and whole sign-off, then the top's clock tree, routing and sign-off
+- the project's own scripts for flat timing, flat clock insertion and skew, scan shift through every chain and IR drop per level
 
 ## Tools
 
