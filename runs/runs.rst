@@ -116,3 +116,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 11,344 after pass 1
      -
      - 007-lane_bank-clock-tree-and-route.rst
+   * - 11
+     - cowes_gemv
+     - placement, trial of a queue change in a scratch copy (not in the repository)
+     - -84.0
+     - -2,458.6
+     -
+     -
+     -
+     -
+     - 008-cowes_gemv-queue-write-pointer-trial.rst
