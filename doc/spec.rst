@@ -249,7 +249,7 @@ band centre (32 um)                    550     820     67%
 middle channel at the cluster (12 um)  175     307     57%
 =====================================  ======  ======  ========
 
-A band's centre cut carries about 256 return bits, 64 fill, 64 activation, 64 delta, 70 request and 30 control bits. The top's floorplan script prints these counts and global route is judged against them. A bank's 64-bit output leaves its register at the inner edge and goes to both bands on M7 over the partitions, because the top routes only M7 over a partition. Every link longer than 450 um has a register, which the fill bus needs on its way to the east banks.
+A band's centre cut carries about 256 return bits, 64 fill, 64 activation, 64 delta, 70 request and 30 control bits. The top's floorplan script prints these counts and global route is judged against them. A bank's 64-bit output leaves its register at the inner edge and goes to both bands on M7 over the partitions; the top routes M6 and M7 over a partition, since the partition's signals stop at M5. Every link longer than 450 um has a register, which the fill bus needs on its way to the east banks.
 
 Pins. The stream pins are in the middle of the north edge, the AXI pins in the middle of the west edge, the clock and reset of ``core_clk`` at the southwest corner and the test pins on the south edge, as listed in Integration notes, section Pins.
 
@@ -272,7 +272,7 @@ The skew with OCV counts 5% of the 620 ps of unshared tree on paths that cross t
 Power grid
 ----------
 
-The partition grid has M1 and M2 rails with M5 and M6 straps, including straps over the SRAMs, and its supply pins are on M6. The top adds M7 straps over everything and M5 and M6 straps in the channels and bands. It is fed at M7 points on a 20 um grid that stands for the chip's upper grid. The static IR drop budget and the SRAM power it assumes are given in Integration notes, section Power.
+The partition grid has M1 and M2 rails with M5 and M6 straps, including straps over the SRAMs, and its supply pins are its M6 straps. The partition's signals route on M2 to M5, so its M6 holds only those straps, and its abstract obstructs M1 to M5 only: the top routes M6 between the straps and M7 over every partition. (With the partition's signals on M6 as well, the abstract's M6 obstruction left the top's global router almost no resource over the partitions, M7 included; runs/013 and runs/015 give the probe's figures.) The top adds M7 straps over everything and M5 and M6 straps in the channels and bands. It is fed at M7 points on a 20 um grid that stands for the chip's upper grid. The static IR drop budget and the SRAM power it assumes are given in Integration notes, section Power.
 
 Timing budgets
 --------------
@@ -281,7 +281,7 @@ Timing budgets
 * Long links: at most 450 um from register to register, one cycle each.
 * Ports: the outside delays, drivers and loads are given in Integration notes, section Port timing. Every port is registered next to its pin, which leaves 1176 - 470 - 28 = 678 ps for the pin wire and the register's setup on the streams.
 * Vt mix: at most 28% SLVT cells at each level. The flow maps to LVT first and uses SLVT only in repair.
-* Layers: partitions M1 to M6, top M1 to M7.
+* Layers: partitions M1 to M6 (signals M2 to M5, supply straps up to M6), top M1 to M7.
 
 Test and scan
 -------------

@@ -54,7 +54,7 @@ lane_bank-floorplan: $(LANE_BANK_OUT)/floorplan.odb
 
 # PLACEMENT
 $(LANE_BANK_OUT)/place.hash: $(LANE_BANK_OUT)/floorplan.hash FORCE
-	$(call lane_bank_stamp,flow/common/scan_stitch.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
+	$(call lane_bank_stamp,flow/common/scan_stitch.tcl flow/common/buffers.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
 $(LANE_BANK_OUT)/placed.odb: $(LANE_BANK_OUT)/place.hash $(LANE_BANK_OUT)/floorplan.odb
 	$(LANE_BANK_ORFS) clean_place

@@ -95,9 +95,9 @@ targets-selftest:
 	$(call targets_case,lane_bank_slvt,CASE_LEVEL=lane_bank CASE_SLVT=90)
 	$(call expect_failure,targets_slvt,SLVT share 30.0% above 28%,\
 	  $(MAKE) --no-print-directory targets-lane_bank TARGETS_LANE_BANK_ODB=$(SELFTEST_DIR)/lane_bank_slvt.odb)
-	$(call targets_case,lane_bank_m7,CASE_LEVEL=lane_bank CASE_WIRE_LAYER=M7)
-	$(call expect_failure,targets_partition_layer,FAIL: signal wires of 1 nets on M7,\
-	  $(MAKE) --no-print-directory targets-lane_bank TARGETS_LANE_BANK_ODB=$(SELFTEST_DIR)/lane_bank_m7.odb)
+	$(call targets_case,lane_bank_m6,CASE_LEVEL=lane_bank CASE_WIRE_LAYER=M6)
+	$(call expect_failure,targets_partition_layer,FAIL: signal wires of 1 nets on M6,\
+	  $(MAKE) --no-print-directory targets-lane_bank TARGETS_LANE_BANK_ODB=$(SELFTEST_DIR)/lane_bank_m6.odb)
 	$(call expect_failure,targets_missing_database,cannot read,\
 	  $(MAKE) --no-print-directory targets-lane_bank TARGETS_LANE_BANK_ODB=$(SELFTEST_DIR)/none.odb)
 	$(call expect_failure,targets_time_out,crash or time-out,\

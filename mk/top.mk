@@ -34,7 +34,7 @@ define cowes_gemv_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: lane_bank-abstract cowes_gemv-synth cowes_gemv-floorplan cowes_gemv-place cowes_gemv-cuts cowes_gemv-cts cowes_gemv-route cowes_gemv-final
+.PHONY: lane_bank-abstract cowes_gemv-synth cowes_gemv-floorplan cowes_gemv-place cowes_gemv-cuts cowes_gemv-cts cowes_gemv-grt cowes_gemv-route cowes_gemv-final
 
 # PARTITION VIEWS
 # One session for each corner: with several corners loaded, every view gets the slow clock-to-output.
@@ -81,7 +81,7 @@ cowes_gemv-floorplan: $(COWES_GEMV_OUT)/floorplan.odb
 
 # PLACEMENT
 $(COWES_GEMV_OUT)/place.hash: $(COWES_GEMV_OUT)/floorplan.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/place.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
+	$(call cowes_gemv_stamp,flow/cowes_gemv/place.tcl flow/common/buffers.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
 $(COWES_GEMV_OUT)/placed.odb: $(COWES_GEMV_OUT)/place.hash $(COWES_GEMV_OUT)/floorplan.odb
 	$(COWES_GEMV_ORFS) clean_place
@@ -111,12 +111,17 @@ cowes_gemv-cts: $(COWES_GEMV_OUT)/cts.odb
 # ROUTING
 # Global routing stops on overflow, before detailed routing starts.
 $(COWES_GEMV_OUT)/route.hash: $(COWES_GEMV_OUT)/cts.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/fill.tcl,/^# ROUTING/$(COMMA)$$p)
+	$(call cowes_gemv_stamp,flow/cowes_gemv/fill.tcl flow/cowes_gemv/fastroute.tcl flow/cowes_gemv/grt_pre.tcl,/^# ROUTING/$(COMMA)$$p)
 
-$(COWES_GEMV_OUT)/routed.odb: $(COWES_GEMV_OUT)/route.hash $(COWES_GEMV_OUT)/cts.odb
+# Global routing alone (make cowes_gemv-grt) is where a floorplan is judged, before detailed routing starts.
+$(COWES_GEMV_OUT)/global_routed.odb: $(COWES_GEMV_OUT)/route.hash $(COWES_GEMV_OUT)/cts.odb
 	$(COWES_GEMV_ORFS) clean_route
 	$(COWES_GEMV_ORFS) do-5_1_grt
-	cp $(COWES_GEMV_RESULTS)/5_1_grt.odb $(COWES_GEMV_OUT)/global_routed.odb
+	cp $(COWES_GEMV_RESULTS)/5_1_grt.odb $@
+
+cowes_gemv-grt: $(COWES_GEMV_OUT)/global_routed.odb
+
+$(COWES_GEMV_OUT)/routed.odb: $(COWES_GEMV_OUT)/global_routed.odb
 	$(COWES_GEMV_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(COWES_GEMV_RESULTS)/5_route.odb $@
 	cp $(COWES_GEMV_RESULTS)/5_route.sdc $(COWES_GEMV_OUT)/routed.sdc

@@ -55,7 +55,8 @@ if {[catch {
   }
 
   # FLOW SETTINGS
-  judge [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M6"}] "signals route up to M6 ([dict get $settings MAX_ROUTING_LAYER])"
+  # Signals stop at M5 and M6 carries only the supply straps, so that the top can route M6 and M7 over the partition.
+  judge [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M5"}] "signals route up to M5 ([dict get $settings MAX_ROUTING_LAYER])"
   judge [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2"}] "signals route from M2, above the M1 rails ([dict get $settings MIN_ROUTING_LAYER])"
   set die [box_of [$block getDieArea]]
   set die_microns [lmap value $die { expr {round([microns $value] * 1000) / 1000.0} }]

@@ -206,7 +206,9 @@ if {[catch {
   }
 
   # ROUTING LAYERS
-  set allowed [expr {$level eq "lane_bank" ? 6 : 7}]
+  # The partition's signals stop at M5, and its M6 holds only the supply straps (its supply pins), so that the top can
+  # route M6 and M7 over it. The top routes up to M7.
+  set allowed [expr {$level eq "lane_bank" ? 5 : 7}]
   set tech [[ord::get_db] getTech]
   set used [dict create]
   set routed 0

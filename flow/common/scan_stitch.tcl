@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] buffers.tcl]
 set chains $::env(SCAN_CHAINS)
 
 proc port_net {block name} {
@@ -55,6 +56,7 @@ set flops [lsort -integer -index 1 $flops]
 # CHAINS
 # Each chain takes a vertical band of flops, up its left half from scan_in and down its right half to scan_out.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set port_buffers 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set half [expr {[llength $band] / 2}]
@@ -91,7 +93,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $sink disconnect
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
   }
+  # A port that the RTL tied low got no port buffer in the floorplan. Give it one beside the port, so that no flop
+  # drives the port's load itself; detailed placement legalizes it.
+  if {$sink eq $port} {
+    set buffer [port_buffer $block $port "scan_out_buffer_$chain" "scan_out_port_$chain"]
+    set sink [$buffer findITerm A]
+    incr port_buffers
+  }
   $sink connect $previous
   puts "scan: chain $chain has [llength $order] flops"
 }
 close $report
+if {$port_buffers > 0} {
+  global_connect
+  puts "scan: $port_buffers scan_out port buffers added"
+}

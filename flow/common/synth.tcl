@@ -12,7 +12,7 @@ if {[info exists ::env(SYNTH_DONT_USE)]} {
 }
 
 # COARSE
-synth -run :fine
+synth -run :fine {*}$::env(SYNTH_ARGS)
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)

@@ -34,7 +34,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(COMMON)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
+# -nofsm keeps the RTL's state encodings, so that sign-off's register pairing finds every state register.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
@@ -54,6 +55,7 @@ export PDN_TCL = $(HERE)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(HERE)/scan.tcl
 # Reset synchronizers and the first stage of each data synchronizer stay plain flops.
 export SCAN_EXCLUDE_PATTERNS = *sync/sync_stage*
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -75,6 +77,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Timing repair cloned a clock gate and fed the clone from the trunk, 250 ps ahead of the taps, which opened 330 ps of
+# skew among the cluster's registers and 9,240 hold misses (run 15).
+export SKIP_GATE_CLONING = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -83,9 +88,14 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 # The stock repair after global routing also repairs hold without a cap, which stalls here as it did after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export FASTROUTE_TCL = $(HERE)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HERE)/grt_pre.tcl
 # Global routing stops its overflow passes after ten and keeps what overflow is left, which detailed routing then
 # reports as violations. Thirty passes took about three minutes each on this die.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed routing stops after its eighth pass and keeps what violations are left, which sign-off then lists: on a
+# congested top each pass takes tens of minutes.
+export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl
 
 # FINISHING

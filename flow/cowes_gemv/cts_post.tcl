@@ -260,12 +260,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# Hold repair stops at 5% more cells, which the tool reports as an error (RSZ-0060) with the buffers kept. Uncapped,
-# it stalled at -71 ps after 2,900 buffers on scan inputs of flops whose functional inputs have little setup slack,
-# and the misses left are mended on the routed database.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+# Hold repair stops at 10% more cells, which the tool reports as an error (RSZ-0060) with the buffers kept. At 5% it
+# stopped at -71 ps after 3,300 buffers on scan inputs, with a cloned clock gate 330 ps early among the cluster's
+# registers (run 15); the cloning is off since.
+# The platform bars every *xp* cell, the HB delay cells among them. Hold repair may use those: on scan inputs, where a
+# miss of 70 to 85 ps at FF took six to seven BUFx2 each and the 10% cap stopped repair at -43 ps with 6,711 buffers
+# (run 21 trial).
+set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_*}]
+if {[llength $delay_cells] == 0} { error "cts: no HB delay cells in the libraries" }
+unset_dont_use $delay_cells
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   puts "cts: hold repair stopped: $message"
 }
+set_dont_use $delay_cells
 
 # Repair's buffers join the supplies here, since the stage's own global_connect ran before them.
 global_connect

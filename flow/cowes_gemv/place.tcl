@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] .. common buffers.tcl]
 
 proc output_net {block iterm} {
   set net [$iterm getNet]
@@ -106,7 +107,19 @@ for {set chain 0} {$chain < 5} {incr chain} {
     set previous [output_net $block [$inst findITerm QN]]
     puts $report "$chain [$inst getName]"
   }
+  # A port that the RTL tied low got no port buffer in the floorplan: give it one, so that no flop drives the port.
+  if {[string match *dbBTerm* $sink]} {
+    set sink [[port_buffer $block $sink "scan_out_buffer_$chain" "scan_out_port_$chain"] findITerm A]
+  }
   $sink connect $previous
   puts "scan: chain $chain has [llength $order] top flops"
 }
 close $report
+
+# SCAN ENABLE AND TEST MODE
+# Every stage holds both at 0 (HOLD_TEST_PINS), so repair_design leaves their nets alone: each gets its own tree here,
+# sized for the shift mode's slew.
+foreach port {scan_en test_mode} {
+  fanout_tree [fanout_tree_port_net $port] "${port}_tree" BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 12
+}
+global_connect

@@ -32,7 +32,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(COMMON)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
+# -nofsm keeps the RTL's state encodings, so that sign-off's register pairing finds every state register.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
@@ -43,7 +44,9 @@ export SYNTH_DONT_USE = *_ASAP7_75t_SL  # SLVT only in repair
 export DIE_AREA = 0 0 141.156 112.32
 export CORE_AREA = 1.08 1.08 140.076 111.24
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Signals stop at M5. M6 holds only the supply straps, which are the partition's supply pins, so that its abstract
+# blocks M1 to M5 and the top keeps M6 and M7 over it.
+export MAX_ROUTING_LAYER = M5
 export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5
@@ -57,6 +60,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
