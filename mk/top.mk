@@ -111,7 +111,7 @@ cowes_gemv-cts: $(COWES_GEMV_OUT)/cts.odb
 # ROUTING
 # Global routing stops on overflow, before detailed routing starts.
 $(COWES_GEMV_OUT)/route.hash: $(COWES_GEMV_OUT)/cts.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/fill.tcl flow/cowes_gemv/fastroute.tcl flow/cowes_gemv/grt_pre.tcl,/^# ROUTING/$(COMMA)$$p)
+	$(call cowes_gemv_stamp,flow/cowes_gemv/fill.tcl flow/cowes_gemv/grt_pre.tcl,/^# ROUTING/$(COMMA)$$p)
 
 # Global routing alone (make cowes_gemv-grt) is where a floorplan is judged, before detailed routing starts.
 $(COWES_GEMV_OUT)/global_routed.odb: $(COWES_GEMV_OUT)/route.hash $(COWES_GEMV_OUT)/cts.odb

@@ -88,7 +88,6 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 # The stock repair after global routing also repairs hold without a cap, which stalls here as it did after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-export FASTROUTE_TCL = $(HERE)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/grt_pre.tcl
 # Global routing stops its overflow passes after ten and keeps what overflow is left, which detailed routing then
 # reports as violations. Thirty passes took about three minutes each on this die.

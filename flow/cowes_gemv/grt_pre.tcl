@@ -1,20 +1,45 @@
+# LAYER DERATING
+# The floorplan stored the platform's 0.25 on every layer. M2 to M5 keep it, which leaves room for pin access among the
+# cells. M6 and M7 run over the partitions, where the top has no cell or pin below them, and carry the long links
+# between the partitions' edges, the bands and the arbitration cluster: they are derated by 0.10. At 0.25 the first
+# global route of this floorplan left 20,686 units of overflow after five passes, almost all of it horizontal, over the
+# partitions beside the cluster (run 21 trial).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 0.25
+set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.10
+
 # CLOCK RULES
-# The designed trunk keeps its double-width rule (clock_trunk). The tree builder also gives its own root nets, below the
-# taps and the clock gates, a non-default rule; the global router takes such rules off a few nets at a time where it
-# finds congestion and starts its overflow passes again each time, which cost about 25 minutes a round in the middle
-# channel (run 21 trial). Those rules are taken off here, and only the trunk's stay.
+# The tree builder gives its own root nets, below the taps and the clock gates, a non-default rule, and the designed
+# trunk has its double-width rule (clock_trunk). The global router takes such rules off a few nets at a time where it
+# finds congestion and then starts its overflow passes again, about 25 minutes a round on this die (run 21 trial).
+# So the tree builder's rules are taken off here, and so is the trunk's on each trunk net with a pin in the window
+# around the middle channel's centre where the first global routes overflowed (x 100 to 420 um, y 75 to 225 um). The
+# trunk keeps its rule in the west band and out to the partitions' clock pins beyond the window.
 set block [ord::get_db_block]
+set window [lmap value {100 75 420 225} { ord::microns_to_dbu $value }]
+proc in_window {net window} {
+  lassign $window x0 y0 x1 y1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
 set released 0
+set trunk_released 0
 set kept 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL"} continue
   if {[$rule getName] eq "clock_trunk"} {
-    incr kept
-    continue
+    if {![in_window $net $window]} {
+      incr kept
+      continue
+    }
+    incr trunk_released
   }
   $net setNonDefaultRule NULL
   incr released
 }
-puts "grt: $kept trunk nets keep the clock_trunk rule, $released clock nets lose the tree builder's rule"
-if {$kept == 0} { error "grt: no net has the clock_trunk rule" }
+puts "grt: $kept trunk nets keep the clock_trunk rule; $trunk_released trunk nets in the window and [expr {$released - $trunk_released}] tree nets lose their rule"
+if {$kept == 0} { error "grt: no net keeps the clock_trunk rule" }
