@@ -43,3 +43,15 @@ foreach net [$block getNets] {
 }
 puts "grt: $kept trunk nets keep the clock_trunk rule; $trunk_released trunk nets in the window and [expr {$released - $trunk_released}] tree nets lose their rule"
 if {$kept == 0} { error "grt: no net keeps the clock_trunk rule" }
+
+# INCREMENTAL PASSES
+# The stock stage ends with an incremental pass around power recovery, which this flow does not use, and that pass
+# routes without -allow_congestion: the overflow that the first pass kept then stops the stage (GRT-0116, run 22).
+# Every incremental end pass here keeps it too, and detailed routing takes it over.
+if {[info commands ::cowes_global_route] eq ""} {
+  rename ::global_route ::cowes_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    uplevel 1 [list ::cowes_global_route {*}$args]
+  }
+}
