@@ -45,13 +45,20 @@ puts "grt: $kept trunk nets keep the clock_trunk rule; $trunk_released trunk net
 if {$kept == 0} { error "grt: no net keeps the clock_trunk rule" }
 
 # INCREMENTAL PASSES
-# The stock stage ends with an incremental pass around power recovery, which this flow does not use, and that pass
-# routes without -allow_congestion: the overflow that the first pass kept then stops the stage (GRT-0116, run 22).
-# Every incremental end pass here keeps it too, and detailed routing takes it over.
+# The stock stage ends with an incremental pass around power recovery. With RECOVER_POWER at 0 and the incremental
+# repair skipped, nothing changes between its start and its end, and the pass only does harm here: routed without
+# -allow_congestion it stopped the stage on the overflow the first pass had kept (GRT-0116, run 22), and routed with it
+# it dropped the routes, so that parasitic estimation found none (EST-0005, run 23). Both calls are skipped.
+if {$::env(RECOVER_POWER) != 0 || !$::env(SKIP_INCREMENTAL_REPAIR)} {
+  error "grt: the incremental passes are skipped only with RECOVER_POWER = 0 and SKIP_INCREMENTAL_REPAIR = 1"
+}
 if {[info commands ::cowes_global_route] eq ""} {
   rename ::global_route ::cowes_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      puts "grt: global_route $args skipped, nothing changed since the global route"
+      return
+    }
     uplevel 1 [list ::cowes_global_route {*}$args]
   }
 }
