@@ -93,21 +93,33 @@ $(LANE_BANK_OUT)/routed.odb: $(LANE_BANK_OUT)/route.hash $(LANE_BANK_OUT)/cts.od
 lane_bank-route: $(LANE_BANK_OUT)/routed.odb
 
 # ECO
-# Last fixes on the routed database, routed incrementally. Its first try left 634 violations after three passes, so
-# finishing still starts from the routed database and this stage stands apart until its route converges.
-$(LANE_BANK_OUT)/eco.odb: $(LANE_BANK_OUT)/routed.odb flow/lane_bank/eco.tcl
-	@mkdir -p $(LANE_BANK_OUT)/eco
+# Last fixes on the finished partition (flow/lane_bank/eco.tcl), routed incrementally and finished again as the ORFS
+# variant eco. Its result stands in build/lane_bank/eco/ until it is judged.
+LANE_BANK_ECO = $(LANE_BANK_OUT)/eco
+LANE_BANK_ECO_RESULTS = $(LANE_BANK_OUT)/orfs/results/asap7/lane_bank/eco
+LANE_BANK_ECO_ROUTE_PASSES ?= 10
+$(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl
+	@mkdir -p $(LANE_BANK_ECO) $(LANE_BANK_ECO_RESULTS)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 	  DESIGN_CONFIG=$(abspath flow/lane_bank/config.mk) \
-	  WORK_HOME=$(abspath $(LANE_BANK_OUT)/eco/orfs) \
+	  WORK_HOME=$(abspath $(LANE_BANK_OUT)/orfs) \
+	  'DONT_USE_CELLS=$(LANE_BANK_DONT_USE)' \
 	  NUM_CORES=$(LANE_BANK_CORES) \
 	  OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys) \
 	  RUN_SCRIPT=$(abspath flow/lane_bank/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(LANE_BANK_OUT)/routed.sdc) ECO_OUT=$(abspath $@).new \
-	  ECO_OUT_DIR=$(abspath $(LANE_BANK_OUT)/eco) ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L >$(LANE_BANK_OUT)/eco/eco.log 2>&1
-	mv $@.new $@
+	  ECO_IN=$(abspath $(LANE_BANK_RESULTS)/6_1_fill.odb) ECO_SDC=$(abspath $(LANE_BANK_OUT)/final.sdc) \
+	  ECO_SPEF=$(abspath $(LANE_BANK_OUT)/final.spef) ECO_OUT=$(abspath $(LANE_BANK_ECO_RESULTS)/6_1_fill.odb) \
+	  ECO_OUT_SDC=$(abspath $(LANE_BANK_ECO_RESULTS)/6_1_fill.sdc) ECO_OUT_DIR=$(abspath $(LANE_BANK_ECO)) \
+	  ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_CLOCK_PORTS=core_clk ECO_ROUTE_PASSES=$(LANE_BANK_ECO_ROUTE_PASSES) \
+	  >$(LANE_BANK_ECO)/eco.log 2>&1
+	$(LANE_BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(LANE_BANK_ECO_RESULTS)/6_final.gds $(LANE_BANK_ECO)/final.gds
+	cp $(LANE_BANK_ECO_RESULTS)/6_final.v $(LANE_BANK_ECO)/final.v
+	cp $(LANE_BANK_ECO_RESULTS)/6_final.sdc $(LANE_BANK_ECO)/final.sdc
+	cp $(LANE_BANK_ECO_RESULTS)/6_final.spef $(LANE_BANK_ECO)/final.spef
+	cp $(LANE_BANK_ECO_RESULTS)/6_final.odb $@
 
-lane_bank-eco: $(LANE_BANK_OUT)/eco.odb
+lane_bank-eco: $(LANE_BANK_ECO)/final.odb
 
 # FINISHING
 $(LANE_BANK_OUT)/final.odb: $(LANE_BANK_OUT)/routed.odb

@@ -89,6 +89,9 @@ export IO_PLACER_V = M5
 # The stock repair after global routing also repairs hold without a cap, which stalls here as it did after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/grt_pre.tcl
+# The kit's LEF has no antenna rules, so antenna repair has nothing to do; after a global route that kept overflow, its
+# pass left no routes behind, and the stage stopped on the next parasitic estimate (EST-0005, runs 23 and 24).
+export SKIP_ANTENNA_REPAIR = 1
 # Global routing stops its overflow passes after ten and keeps what overflow is left, which detailed routing then
 # reports as violations. Thirty passes took about three minutes each on this die.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -1,53 +1,131 @@
+# ECO on the routed partition: port buffers, slew repair and hold repair, then an incremental route of the nets that
+# changed. Cells that the edits do not touch stay where they are: they are LOCKED around detailed placement, so that
+# only new, resized or displaced cells move, and only their nets lose their wires. (The first version of this stage
+# legalized every cell, and its detailed route then reworked the whole block: 634 violations after three passes, run 17.)
+
+# DESIGN AND PARASITICS
 read_db $::env(ECO_IN)
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# ASAP7 has one set of extraction rules, so the routed block's SPEF serves both corners.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "before the edits"
+
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
 global_route -start_incremental
 
 # PORT BUFFERS
-# An output port driven straight by a register or gate gets a buffer beside its pin, as sign-off's port rule asks.
+# A port that meets a register or gate with no buffer between gets one beside its pin, as sign-off's port rule asks.
 set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 if {$buffer_master eq "NULL"} { error "eco: no cell $::env(ECO_PORT_BUFFER)" }
-set changed {}
+set port_buffers 0
 foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "OUTPUT"} continue
   set net [$port getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$port getName] in $::env(ECO_CLOCK_PORTS)} continue
+  set others [lmap iterm [$net getITerms] { set iterm }]
+  if {[llength $others] == 0} continue
+  set buffered 1
+  foreach iterm $others {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
   }
-  if {$driver eq "NULL"} continue
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-
+  if {$buffered && [llength $others] == 1} continue
   set name [string map {[ _ ] _} [$port getName]]
   set buffer [odb::dbInst_create $block $buffer_master eco_port_$name]
-  set port_net [odb::dbNet_create $block eco_port_$name]
+  set port_net [odb::dbNet_create $block eco_port_net_$name]
+  $port disconnect
   $port connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set pin [lindex [$port getBPins] 0]
-  set box [$pin getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend changed $net $port_net
+  incr port_buffers
   puts "eco: buffer [$buffer getName] at [$port getName]"
 }
 global_connect
 
-# PLACEMENT AND ROUTING
+# SLEW, CAPACITANCE AND HOLD
+# Repair reads the routed parasitics; the nets that it adds have none until they are routed (EST-0027).
+repair_design -slew_margin 10 -cap_margin 10
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+global_connect
+
+# PLACEMENT
+# Cells whose master and place are as before are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-foreach net $changed {
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# CHANGED NETS
+set changed [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getBTerms]] > 0 && [string match eco_port_* [$net getName]]} { dict set changed [$net getName] $net }
+}
+dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+puts "eco: $port_buffers port buffers, $moved new, resized or moved cells, [dict size $changed] nets routed again"
+
+# ROUTING
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_state "after the edits, on extracted parasitics"
 write_db $::env(ECO_OUT)
+write_sdc $::env(ECO_OUT_SDC)
