@@ -94,7 +94,8 @@ lane_bank-route: $(LANE_BANK_OUT)/routed.odb
 
 # ECO
 # Last fixes on the finished partition (flow/lane_bank/eco.tcl), routed incrementally and finished again as the ORFS
-# variant eco. Its result stands in build/lane_bank/eco/ until it is judged.
+# variant eco. Its result stands in build/lane_bank/eco/ until it is judged; its incremental route has not converged
+# yet (run 25, 612 violations after two passes), so the chain's views, sign-off and the top take the finished partition.
 LANE_BANK_ECO = $(LANE_BANK_OUT)/eco
 LANE_BANK_ECO_RESULTS = $(LANE_BANK_OUT)/orfs/results/asap7/lane_bank/eco
 LANE_BANK_ECO_ROUTE_PASSES ?= 10

@@ -206,3 +206,53 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      -
      -
      - 012-cowes_gemv-clock-tree.rst
+   * - 20
+     - lane_bank
+     - signals on M2 to M5, synth -nofsm, scan_out port buffers; routed (0 violations), streamed, sign-off run whole: FAIL (slack), OPEN (rtl, electrical), 24 pass
+     - +60.1
+     - 0
+     - -2.2
+     - 0
+     - 0
+     - 5,306 cells, 2,945 SRAMs
+     - 015-partition-layers-and-abstract.rst
+   * - 21
+     - cowes_gemv
+     - trial on the previous partition's views: placement with scan_en tree, clock tree, global route stopped after the router's first restart
+     -
+     -
+     - -43.0
+     - 20,686 after 5 passes
+     -
+     -
+     - 016-cowes_gemv-route.rst
+   * - 22
+     - cowes_gemv
+     - placement, clock tree with HB hold cells, global route: 1,051 overflow, stage stopped by GRT-0116
+     - -89.7
+     - -2,018
+     - -15.4
+     - 1,051
+     -
+     -
+     - 016-cowes_gemv-route.rst
+   * - 23
+     - cowes_gemv
+     - global route again, stopped by EST-0005 after the incremental pass
+     -
+     -
+     -
+     - 1,051
+     -
+     -
+     - 016-cowes_gemv-route.rst
+   * - 24
+     - cowes_gemv
+     - global route again without the incremental pass, stopped by EST-0005 after antenna repair
+     -
+     -
+     -
+     - 1,051
+     -
+     -
+     - 016-cowes_gemv-route.rst
