@@ -44,3 +44,17 @@ Runs 22 to 24 (the new partition's clock tree views, 4 threads to the tree, 8 fo
 * Run 23: with that pass allowed to keep the overflow, the same 1,051 units, and then ``[ERROR EST-0005] Run
   global_route before estimating parasitics for global routing``: the incremental pass had dropped the routes.
 * Run 24: the empty incremental pass (RECOVER_POWER is 0 and the incremental repair is skipped) is left out by the hook.
+* Run 26: with antenna repair skipped as well (the kit has no antenna rules, and after an overflowed global route its
+  pass left no routes behind, which is what stopped runs 23 and 24), the stage completed: the same 1,051 units of
+  overflow (M6 572, M4 270, M2 188, M5 11, M7 9, M3 1), 1.42 m of wire, and on global-route parasitics ``worst slack max
+  -635.54`` with ``tns max -23856.94`` at SS. The worst path runs through the arbitration cluster, from a pair compare's
+  ``equal`` register to a queue's clock-gate enable, with wire slews of 400 to 600 ps where its nets detour around the
+  congestion; at placement the same loop had +28 ps. Its detailed route was started with two passes on 8 threads and
+  stopped at 30% of the first, with 8,446 violations and about an hour to go for that pass alone.
+* Run 27: detailed route of one pass on 10 threads from the same global route (DETAILED_ROUTE_END_ITERATION = 1).
+
+What the figures say: the layers and the derating cured the global route's resource problem, but the arbitration
+cluster in the 12 um middle channel still has more horizontal wiring than the channel and M6 above the partitions
+beside it can take, and the detours cost the grant loop 660 ps. The next floorplan step is the one record 013 named:
+spread the cluster's pair compares and queues along the middle channel, or move them into the partitions' inner-edge
+rows, and judge that at global route.

@@ -256,3 +256,23 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      -
      -
      - 016-cowes_gemv-route.rst
+   * - 25
+     - lane_bank
+     - ECO on the finished partition: port buffer, 4 slew buffers, about 120 hold buffers; incremental route not converged (612 violations after two passes), stopped
+     -
+     -
+     -
+     -
+     - 612
+     -
+     - 018-lane_bank-eco-run25.rst
+   * - 26
+     - cowes_gemv
+     - global route completed (antenna repair skipped): 1,051 overflow, setup -635.5 ps on global-route parasitics; detailed route of two passes started and stopped at 30% of its first with 8,446 violations
+     - -635.5
+     - -23,857
+     -
+     - 1,051
+     -
+     -
+     - 016-cowes_gemv-route.rst

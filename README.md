@@ -4,30 +4,30 @@ cowes-gemv is a multi-adapter LoRA GEMV unit for decode. Eight lanes each take o
 
 ![routed partition](runs/lane_bank_final.png)
 
-The routed `lane_bank` partition (run 13), M2 to M7 of its GDS, with its six SRAMs along the inner edge at the top. runs/cowes_gemv_placed.png shows the placed top.
+The routed `lane_bank` partition of run 20, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_placed.png shows the placed top.
 
 ## Status
 
-Not signed off. The partition is routed without violations, streamed to GDS and has been through the whole `signoff run` twice; the second run (run 18) ended OPEN, with 25 checks passing and only rtl and electrical open. The top has its designed clock tree, but its global route does not converge, so it has no detailed route, GDS or whole sign-off run yet: the partition abstract's M6 obstruction takes M7 above the partitions as well, so the top has almost no routing over them, and the middle channel cannot take the partitions' inner-edge wiring and the arbitration cluster's on its own (runs/013 gives the figures and the next floorplan steps). RTL is frozen at commit df4473a.
+Not signed off. The partition of run 20 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: SIGNOFF FAIL, 24 checks passing, slack failing on hold by 4.1 ps at 1 to 7 endpoints, and rtl and electrical open (records 017 and 018). Its abstract now obstructs M1 to M5 only, which gave the top's global router M6 and M7 over the partitions (2.6M and 4.5M resources, 1.5M each before), and the top's global route came down from 61,682 units of overflow that did not converge to 1,051 after ten passes (record 016). The top's detailed route (run 27) is the step in progress; the top has no GDS or whole sign-off run yet. RTL is frozen at commit df4473a.
 
-The bench figures come from commit e1ee964, the partition's from its whole sign-off runs (runs 14 and 18, layout of commit e36c893, run 18 at b51fb4a, figures in runs/signoff.csv) and the top's from runs 15 and 16 (commit 2c4b66f and later). runs/runs.rst lists every run.
+The bench figures come from commit e1ee964 (CI at 95349ae repeats them), the partition's from its whole sign-off run 20 (layout of commit 4b37c04, figures in runs/signoff.csv, flat timing and targets run on the same database), and the top's from runs 21 to 27 (commits 4b37c04 to 683ce02 and later). runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +45.9 ps in sign-off; cowes_gemv -176.6 ps after its clock tree, on `scan_in[3]` into `u_part0`, and +28.3 ps after placement | 14, 15, 12 |
-| hold at FF | no violation | lane_bank +2.7 ps in sign-off; cowes_gemv -152.2 ps after its capped hold repair | 14, 15 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +60.1 ps in sign-off; cowes_gemv -89.7 ps after its clock tree on `scan_in[3]` into `u_part0` (placement parasitics), -635.5 ps at global route through the congested arbitration cluster | 20, 22, 26 |
+| hold at FF | no violation | lane_bank -2.2 ps in sign-off (7 endpoints; -4.1 ps at SS, 1 endpoint); cowes_gemv -15.4 ps after its capped hold repair | 20, 22 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
-| SLVT share | at most 28% per level | lane_bank 0.6% routed; cowes_gemv 23.4% after its clock tree | 13, 15 |
-| partition utilization | 53% | 54.4% routed, SRAMs counted | 13 |
+| SLVT share | at most 28% per level | lane_bank 0.6% routed; cowes_gemv 23.4% after its clock tree | 20, 15 |
+| partition utilization | 53% | 54.4% routed, SRAMs counted | 20 |
 | outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 15 |
 | channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 15 |
-| pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 13, 15 |
-| clock insertion and skew, flat | 595 ps and 100 ps | top flops 533 to 612 ps at SS after the tree, partition flops about 535 to 580 ps; flat figures on the routed design not yet | 15 |
-| partition clock budget (plan) | 190 ps and 25 ps | 245 ps and 34.5 ps in sign-off | 14 |
-| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% in sign-off; top not yet | 14 |
-| power on the workload | | lane_bank 39.4 mW at TT, SRAMs 33.5 mW of it | 14 |
-| layers | partitions M1-M6, top M1-M7 | lane_bank routed on M2 to M6 | 13 |
+| pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 20, 15 |
+| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 280.8 ps and 37.8 ps at SS (make flat-timing); top with partitions 463 to 595 ps, 132 ps of skew at SS after the tree; flat figures on the routed top not yet | 20, 22 |
+| partition clock budget (plan) | 190 ps and 25 ps | 240.5 ps and 32.7 ps in sign-off | 20 |
+| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% in sign-off; top not yet | 20 |
+| power on the workload | | lane_bank 39.4 mW at TT, SRAMs 33.5 mW of it | 20 |
+| layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 20 |
 | cells (estimates) | 26,000 and 18,000 | about 33,000 and 47,000, the corrected planned sizes | 8, 15 |
 
 ## Closed and open
