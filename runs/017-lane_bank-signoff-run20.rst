@@ -21,10 +21,12 @@ Sign-off ended ``SIGNOFF FAIL lane_bank (not signed off): 24 passed; failed: sla
 * electrical: ``slew/func/SS: 68 pins over; worst u_lane/u_stats/_2711_/A 0.3893 ns (at most 0.32)``, the same at
   the other corners (0.406 ns at FF), on a net of 115 loads driven by a placement buffer, BUFx10; and ``port_buffers:
   1 ports meet logic with no buffer or pad between: scan_in[3]``. The scan output ports, open since run 18, pass.
-* rtl: ``738 of 6791 registers' next states differ from the RTL``, against 1,481 in run 18. The state machine now
-  pairs; what is left are registers that read registers which synthesis merged or found constant (106 RTL registers
-  ``only in the RTL``: duplicated pipeline bits such as u_lane.u_mac.add_index and add_valid, and the constant low
-  bits of the last-row counts), chiefly the 384 accumulator bits of u_lane.u_mac.
+* rtl: ``738 of 6791 registers' next states differ from the RTL``, against 1,481 in run 18. The state machine of
+  u_lane.u_mac now keeps the RTL's two state bits, but those two are among the 738, with chiefly the 384 accumulator
+  bits of u_lane.u_mac, the 32 bits of u_lane.u_stats.downproj_cycles and the adder stages. 106 RTL registers are
+  ``only in the RTL``: duplicated pipeline bits such as u_lane.u_mac.add_index and add_valid, which synthesis merges
+  with their equals, and the constant low bits of the last-row counts. That the 738 differ because they read those
+  registers is the likely cause, not a proven one.
 * Passing among the rest: routing (no signal wire above M5), drc, lvs, equiv, gatesim, macros, clocks (arrival 240.5 ps,
   skew 32.7 ps at SS), power 39.36 mW at TT (SRAMs 33.5 mW), IR drop 1.152%, mutants and coverage.
 

@@ -37,22 +37,25 @@ Closed:
 - the Murphi models of the miss protocol (`make model`)
 - the full RTL at `COLUMNS` = 4, with the grant loop closed in one cycle from registered row equalities, cycle-exact against the previous cluster (scripts/grant_equivalence.sh)
 - the reference model and the self-checking bench: twelve runs pass, coverage passes, mutants 30 of 30 and 19 of 20 at the top, one survivor listed
-- the partition routed without violations and streamed to GDS, with sign-off's slack, clocks, drc, lvs, equiv, gatesim, power, ir, crossings, coverage and mutants passing in its whole run (OPEN on rtl and electrical only)
-- the top's constraints on its clock tree database (early sign-off: lock, placement, sdc, constrained and exceptions pass)
-- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit bc94e86, in 40 minutes while other runs shared the machine; the top's coverage and mutants (30 of 30, 19 of 20) pass in it
-- the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`), flat timing with flat clock insertion and skew (`make flat-timing`), scan shift through every chain (`make scan-shift`, 4 x 1,618 flops in the partition, four core chains and a noc chain in the top), the four-state reset run and the Vt-mix check
+- the partition routed without violations on M2 to M5 and streamed to GDS (run 20), with sign-off's routing, drc, lvs, equiv, gatesim, macros, clocks, power, ir, crossings, coverage and mutants passing in its whole run; its scan outputs now have port buffers and synthesis keeps the RTL's state encodings
+- the partition abstract that the top's flow reads is the signed-off one: the LEF written from the clock tree database and the routed partition's are identical (obstructions on M1 to M5 over the whole die)
+- the top's scan enable and test mode nets have buffer trees (584 and 8 buffers), and its hold repair after the tree reaches -15.4 ps with the HB delay cells
+- the top's global route completes with 1,051 units of overflow (run 26)
+- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit 95349ae, in 34 minutes while the partition and the top ran beside it
+- the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, now holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone agrees with sign-off to 0.1 ps), scan shift through every chain (`make scan-shift`, 4 x 1,617 or 1,618 flops in the partition of run 20), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
-- the partition's `rtl` check (synthesis recodes a state machine and drops constant register bits, so 1,481 registers do not pair up) and its port buffers on two scan outputs (the ECO stage adds them, but its incremental route has not converged yet)
-- the top's global and detailed route, GDS and whole sign-off, and with them its flat clock figures, its IR drop and the cut counts against a converged global route
-- the top's hold after the capped repair (-152.2 ps at FF after the tree) and its unbuffered scan enable
-- the partition LEF that the top's flow reads differs from the signed-off one in 12 obstructions (the clock tree hooks' naming and supply faults found on the same database are mended, and structure, crossings and grid pass on the rebuilt tree)
-- the partition's own clock budget of the plan (245 ps and 34.5 ps against 190 ps and 25 ps)
+- the partition's hold (-4.1 ps at 1 endpoint at SS, -2.2 ps at 7 at FF), its slew on four nets now that signals stop at M5 (68 pins, worst 389 ps at SS against 320), and a port buffer on `scan_in[3]`: the ECO stage made those edits (run 25), but its incremental route did not converge
+- the partition's `rtl` check: 738 registers unpaired, since synthesis merges equal registers and drops constant ones
+- the top's detailed route (run 27, one pass), GDS and whole sign-off, and with them its flat clock figures, IR drop, power and the cut counts against the global route
+- the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion, -635.5 ps at global route; the scan inputs' functional-mode timing into the first partition, -89.7 ps after the tree
+- the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself
+- the partition's own clock budget of the plan (240.5 ps and 32.7 ps against 190 ps and 25 ps)
 - one surviving mutant in the R FIFO's reset handshake, which no port shows
 
 ## RTL freeze
 
-RTL is frozen at commit df4473a. The whole sign-off run of the partition and the top's runs through its clock tree asked for no RTL change: the gate-level failure was the bench's power-up sequence, the `rtl` check's points come from synthesis, and the top's routing problem is one of floorplan and layers. The top has not been through a whole sign-off run, so its checks on a final netlist may still call for one. CI runs coverage with the bench and mutants since the freeze.
+RTL is frozen at commit df4473a. The whole sign-off runs of the partition (runs 18 and 20) and the top's runs through its global route asked for no RTL change: the gate-level failure was the bench's power-up sequence, the `rtl` check's points come from synthesis, and the top's routing problem is one of floorplan and layers; spreading the arbitration cluster, the next step, is a floorplan change. The top has not been through a whole sign-off run, so its checks on a final netlist may still call for one. CI runs coverage with the bench and mutants since the freeze.
 
 ## Tools
 
@@ -67,8 +70,8 @@ The build needs the installed tools only: Yosys with read_slang, Verilator 5, Ic
 | `make model` | runs the Murphi models of the miss protocol |
 | `make lane_bank-place`, `make cowes_gemv-place` | each level through placement, one database per stage in build/ |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage (not yet in the chain) |
-| `make cowes_gemv-cts`, `make cowes_gemv-route`, `make cowes_gemv-final` | the top through its clock tree, routing and GDS (global routing does not converge yet) |
+| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage on the finished database (not yet in the chain: its route has not converged) |
+| `make cowes_gemv-cts`, `make cowes_gemv-grt`, `make cowes_gemv-route`, `make cowes_gemv-final` | the top through its clock tree, global route (where a floorplan is judged), detailed route and GDS |
 | `make targets-lane_bank`, `make targets-cowes_gemv`, `make flat-timing` | the specification's targets that `signoff` does not measure |
 | `make scan-shift` | scan shift through every chain of both levels |
 | `signoff run signoff/lane_bank.toml`, then `signoff/cowes_gemv.toml` | sign-off of each level |
