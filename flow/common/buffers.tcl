@@ -9,13 +9,37 @@ proc port_buffer {block port inst_name net_name} {
   set net [odb::dbNet_create $block $net_name]
   $port connect $net
   [$buffer findITerm Y] connect $net
+  port_buffer_place $block $port $buffer
+  return $buffer
+}
+
+# Placed at the port and pulled inside the core; detailed placement legalizes it.
+proc port_buffer_place {block port buffer} {
+  set master [$buffer getMaster]
   set pin [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  return $buffer
+}
+
+# INPUT PORT BUFFER
+# A buffer of SCAN_PORT_BUFFER read from the input port's net, placed at the port. Returns the new net that it drives.
+proc input_port_buffer {block port inst_name net_name} {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} { error "scan: no cell $::env(SCAN_PORT_BUFFER)" }
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+  }
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block $net_name]
+  [$buffer findITerm Y] connect $net
+  port_buffer_place $block $port $buffer
+  return $net
 }
 
 # FANOUT TREE

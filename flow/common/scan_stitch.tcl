@@ -2,17 +2,6 @@ set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] buffers.tcl]
 set chains $::env(SCAN_CHAINS)
 
-proc port_net {block name} {
-  set port [$block findBTerm $name]
-  if {$port eq "NULL"} { error "scan: no port $name" }
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $port connect $net
-  }
-  return $net
-}
-
 proc output_net {block iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -62,7 +51,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set order [concat [snake [lrange $band 0 [expr {$half - 1}]] up] [snake [lrange $band $half end] down]]
 
-  set previous [port_net $block "scan_in\[$chain\]"]
+  # The RTL leaves scan_in unread, so the port buffering before global placement passed it by. A port buffer beside the
+  # port drives the chain, so that its first flop does not meet the port itself.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} { error "scan: no port scan_in\[$chain\]" }
+  set previous [input_port_buffer $block $port "scan_in_buffer_$chain" "scan_in_port_$chain"]
+  incr port_buffers
   foreach item $order {
     set inst [lindex $item 0]
     set scan_input [$inst findITerm SI]
@@ -106,5 +100,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 if {$port_buffers > 0} {
   global_connect
-  puts "scan: $port_buffers scan_out port buffers added"
+  puts "scan: $port_buffers scan_in and scan_out port buffers added"
 }

@@ -63,6 +63,10 @@ export PLACE_DENSITY = 0.60
 # The bands and channels are judged by their cut counts and by global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HERE)/place.tcl
+# repair_design aims 20% under the slew and capacitance limits, for the detours that the congested middle channel
+# gives routed nets; the partition needed the same margin (run 20).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L

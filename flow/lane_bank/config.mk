@@ -61,6 +61,10 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# repair_design aims 20% under the slew and capacitance limits: on placement estimates it left a net of 115 loads on
+# one BUFx10, which read 389 ps at SS once routed on M2 to M5 (run 20), against the limit of 320.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
@@ -70,7 +74,9 @@ export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# 20 ps: with 10, sign-off missed hold by up to 4.1 ps at SS and 2.2 ps at FF (run 20), and flat timing reads a
+# partition's hold some picoseconds worse than the partition alone.
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl
