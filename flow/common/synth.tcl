@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTERS
+# Every RTL register is kept as it is, so that sign-off pairs each one with its netlist flop: merged equal registers
+# (duplicated pipeline bits) and constant ones otherwise leave RTL registers without a partner (106 in the partition's
+# run 20). Keeping them cost the partition 96 flops and 209 cells at synthesis (33,206 against 32,997).
+yosys proc
+setattr -set keep 1 t:\$*ff*
+
 # MAPPING CELLS
 # Cells in SYNTH_DONT_USE are kept from mapping here and left to timing repair.
 if {[info exists ::env(SYNTH_DONT_USE)]} {
