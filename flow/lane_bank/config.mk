@@ -74,9 +74,10 @@ export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
-# 20 ps: with 10, sign-off missed hold by up to 4.1 ps at SS and 2.2 ps at FF (run 20), and flat timing reads a
-# partition's hold some picoseconds worse than the partition alone.
-export HOLD_SLACK_MARGIN = 20
+# 15 ps: with 10, sign-off missed hold by up to 4.1 ps at SS and 2.2 ps at FF (run 20), and flat timing reads a
+# partition's hold some picoseconds worse than the partition alone. With 20, repair stopped at the stock cap of 20% new
+# buffers (6,961, RSZ-0060) with every endpoint at +0.4 ps or better; the cap is 30% now (cts_post.tcl).
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl

@@ -62,6 +62,7 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# Hold repair on the scan inputs takes about a fifth of the cell count in buffers, the stock cap.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
