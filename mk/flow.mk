@@ -22,8 +22,8 @@ COMMA = ,
 # A stage runs again only when the hash of its inputs, its section of the configuration and the stage before it changes.
 define lane_bank_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(LANE_BANK_DONT_USE)'; sha256sum $(filter-out FORCE,$^) $(1); sed -n '$(2)' flow/lane_bank/config.mk; } | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(LANE_BANK_DONT_USE)'; sha256sum $(filter-out FORCE,$^) $(1); sed -n '$(2)' flow/lane_bank/config.mk; } | sha256sum >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: lane_bank-synth lane_bank-floorplan lane_bank-place lane_bank-cts lane_bank-route lane_bank-eco lane_bank-final lane_bank-views lane_bank-check FORCE

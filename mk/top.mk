@@ -30,8 +30,8 @@ COWES_GEMV_RESULTS = $(COWES_GEMV_OUT)/orfs/results/asap7/cowes_gemv/base
 # A stage runs again only when the hash of its inputs, its section of the configuration and the stage before it changes.
 define cowes_gemv_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(COWES_GEMV_DONT_USE)'; sha256sum $(filter-out FORCE,$^) $(1); $(if $(2),sed -n '$(2)' flow/cowes_gemv/config.mk;) } | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(COWES_GEMV_DONT_USE)'; sha256sum $(filter-out FORCE,$^) $(1); $(if $(2),sed -n '$(2)' flow/cowes_gemv/config.mk;) } | sha256sum >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: lane_bank-abstract cowes_gemv-synth cowes_gemv-floorplan cowes_gemv-place cowes_gemv-cuts cowes_gemv-cts cowes_gemv-grt cowes_gemv-route cowes_gemv-final
