@@ -276,3 +276,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      -
      -
      - 016-cowes_gemv-route.rst
+   * - 28
+     - lane_bank
+     - synthesis to GDS with registers kept, scan input buffers, slew margin and a 15 ps hold margin; whole sign-off FAIL only on the pending row that slack no longer needs, rtl (78 registers) and electrical (17 pins at FF) open
+     - +35.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,463 (standard cells)
+     - 019-rebuild-runs-28-29.rst

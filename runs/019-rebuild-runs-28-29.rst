@@ -1,0 +1,67 @@
+Both levels rebuilt from the repository: partition run 28 and top run 29
+=========================================================================
+
+The build folder of runs 20 to 27 was lost with its machine, so both levels were built again from committed files
+alone, with the fixes that run 20's sign-off called for (commits 6d3dc6e to bea38a3). Each line below is the tool's own
+or a count read from its report.
+
+Changes against run 20
+----------------------
+
+* Synthesis keeps every RTL register (flow/common/synth.tcl puts ``keep`` on the flops after ``proc``), so that
+  duplicated pipeline bits and constant registers are no longer merged or dropped: 6,566 flops and 33,206 cells in the
+  partition, against 6,470 and 32,997 (a synthesis of the same RTL with and without the attribute).
+* The stitching script gives each scan input a port buffer, as it did each scan output: ``scan: 8 scan_in and
+  scan_out port buffers added`` (run 20 left ``scan_in[3]`` with none).
+* repair_design aims 20% under the slew and capacitance limits at both levels (SLEW_MARGIN, CAP_MARGIN), for the
+  115-load net that read 389 ps at SS once routed in run 20.
+* The partition's hold margin is 15 ps (10 in run 20). A first try at 20 ps stopped the clock tree step on the stock
+  buffer cap, ``[INFO RSZ-0032] Inserted 6961 hold buffers`` then ``[ERROR RSZ-0060] Max buffer count reached``,
+  with every endpoint at +0.449 ps or better; the cap is now 30%.
+
+Run 28, partition (commit bea38a3, 8 threads to the tree, 7 for routing)
+------------------------------------------------------------------------
+
+* Clock tree: ``Found 4923 endpoints with hold violations``, ``Inserted 7033 hold buffers`` (5,340 in run 20), hold
+  at the 15 ps margin, no setup violation.
+* Global route: no overflow (``Total 1427386 293664 20.57% 0 / 0 / 0``), setup +5.7 ps after 30 endpoints' repair,
+  297 more hold buffers, 39,511 cells.
+* Detailed route (7 threads, 2 h 24 min): 11,621 violations after the first pass, then 1,570, 874, 45 and 0.
+* Finish (the flow's own report at SS): setup +24.8 ps, no hold, slew, capacitance or fanout violation, design area
+  8,484 um2 at 55% utilization.
+* The project's checks on the finished partition: ``make targets-lane_bank`` PASS (utilization 55.4% against the plan's
+  53% and the bar of 48% to 58%, pins on their edges, signal wires on M1 to M5), SLVT 0.5%; ``make
+  scan-shift-lane_bank`` PASS, four chains of 1,641 or 1,642 flops.
+* Flat timing of the partition alone (``make flat-timing FLAT_TIMING_LEVEL=lane_bank``): setup +35.7 ps and hold
+  +22.3 ps at SS, hold +9.9 ps at FF, clock insertion 281.6 ps with 40.7 ps of skew at SS over 6,566 flops; PASS in
+  both modes at both corners.
+
+Sign-off of run 28 (``signoff run signoff/lane_bank.toml -j 6 --record``, 48 min)
+--------------------------------------------------------------------------------
+
+``SIGNOFF FAIL lane_bank (not signed off): 24 passed; failed: slack; open: rtl, electrical``. The slack check fails
+only on its pending row (``nothing fails under the pending row lane_bank:slack: remove the row``), which is removed:
+
+================================  =====================================  =====================================
+figure                            run 20                                 run 28
+================================  =====================================  =====================================
+setup at SS                       +60.1 ps                               +35.7 ps
+hold at SS / FF                   -4.1 ps / -2.2 ps                      +19.6 ps / +9.9 ps
+pins over the slew limit          68 (389 ps at SS, 406 ps at FF)        17 at FF only (330.3 ps)
+port buffers                      scan_in[3] without one                 every port buffered
+rtl check                         738 of 6,791 registers differ          78 of 6,823
+IR drop (VSS)                     1.152%                                 1.152%
+power on the workload at TT       39.36 mW                               39.56 mW
+================================  =====================================  =====================================
+
+* electrical: ``slew/func/FF: 17 pins over; worst u_bank/stage4_row[29]$_DFF_P_/SE 0.3303 ns (at most 0.32)``, the
+  same in shift. The 17 pins are on one branch of the scan enable, 103 SE pins behind the placement buffer place3167
+  (BUFx24, SLVT), which reads 309.2 ps at SS and 313.3 ps at TT.
+* rtl: ``78 of 6823 registers' next states differ from the RTL``, and ``10 registers of the RTL have no partner:
+  u_lane.active_down_last[1], u_lane.active_down_last[0], u_lane.active_up_last[1], u_lane.active_up_last[0],
+  u_lane.u_mac.product_valid[2] and 5 more``, through which sign-off finds every difference comes. These are constant
+  bits and equal bits that synthesis still removes or merges, most likely after it maps the flops to single-bit cells,
+  which do not carry the attribute.
+* mutants passed with three survivors named in its notes (29, 95 and 97), each given to the bench for a better test.
+* Clock arrival at the port registers 241.7 ps mean at SS with 11.5 ps of port skew; drc, lvs, equiv, gatesim,
+  routing, macros, grid, corners, crossings and coverage pass.
