@@ -4,31 +4,31 @@ cowes-gemv is a multi-adapter LoRA GEMV unit for decode. Eight lanes each take o
 
 ![routed partition](runs/lane_bank_final.png)
 
-The routed `lane_bank` partition of run 20, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_placed.png shows the placed top.
+The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_placed.png shows the placed top.
 
 ## Status
 
-Not signed off. The partition of run 20 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: SIGNOFF FAIL, 24 checks passing, slack failing on hold by 4.1 ps at 1 to 7 endpoints, and rtl and electrical open (records 017 and 018). Its abstract now obstructs M1 to M5 only, which gave the top's global router M6 and M7 over the partitions (2.6M and 4.5M resources, 1.5M each before), and the top's global route came down from 61,682 units of overflow that did not converge to 1,051 after ten passes (record 016). The top's detailed route (run 27) is the step in progress; the top has no GDS or whole sign-off run yet. RTL is frozen at commit df4473a.
+Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), after the build folder of the earlier runs was lost with its machine. The partition of run 28 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: its timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), and two checks stay open, rtl (78 registers) and electrical (17 pins 3% over the slew limit at FF). The top's run 29 is through its global route (586 units of overflow) and in detailed routing; it has no GDS or whole sign-off run yet. RTL is frozen at commit df4473a.
 
-The bench figures come from commit e1ee964 (CI at 95349ae repeats them), the partition's from its whole sign-off run 20 (layout of commit 4b37c04, figures in runs/signoff.csv, flat timing and targets run on the same database), and the top's from runs 21 to 27 (commits 4b37c04 to 683ce02 and later). runs/runs.rst lists every run.
+The bench figures come from commit e1ee964 (CI at bea38a3 repeats them), the partition's from its whole sign-off run 28 (layout of commit bea38a3, figures in runs/signoff.csv, flat timing and targets run on the same database), and the top's from run 29 (commit bea38a3) and runs 21 to 27 before it. runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +60.1 ps in sign-off; cowes_gemv -89.7 ps after its clock tree on `scan_in[3]` into `u_part0` (placement parasitics), -635.5 ps at global route through the congested arbitration cluster | 20, 22, 26 |
-| hold at FF | no violation | lane_bank -2.2 ps in sign-off (7 endpoints; -4.1 ps at SS, 1 endpoint); cowes_gemv -15.4 ps after its capped hold repair | 20, 22 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +35.7 ps in sign-off; cowes_gemv -106.2 ps after its clock tree on `scan_in[1]` into `u_part0` (placement parasitics), -869.3 ps at global route, where three trunk segments in the congested middle channel detour and take 220 to 300 ps each | 28, 29 |
+| hold at FF | no violation | lane_bank +9.9 ps in sign-off; cowes_gemv -76.9 ps after its capped hold repair | 28, 29 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
-| SLVT share | at most 28% per level | lane_bank 0.6% routed; cowes_gemv 23.4% after its clock tree | 20, 15 |
-| partition utilization | 53% | 54.4% routed, SRAMs counted | 20 |
+| SLVT share | at most 28% per level | lane_bank 0.5% routed; cowes_gemv 22.3% after its clock tree | 28, 29 |
+| partition utilization | 53% | 55.4% routed, SRAMs counted (bar 48% to 58%) | 28 |
 | outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 15 |
 | channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 15 |
-| pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 20, 15 |
-| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 280.8 ps and 37.8 ps at SS (make flat-timing); top with partitions 463 to 595 ps, 132 ps of skew at SS after the tree; flat figures on the routed top not yet | 20, 22 |
-| partition clock budget (plan) | 190 ps and 25 ps | 240.5 ps and 32.7 ps in sign-off | 20 |
-| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% in sign-off; top not yet | 20 |
-| power on the workload | | lane_bank 39.4 mW at TT, SRAMs 33.5 mW of it | 20 |
-| layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 20 |
-| cells (estimates) | 26,000 and 18,000 | about 33,000 and 47,000, the corrected planned sizes | 8, 15 |
+| pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 28, 15 |
+| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS (make flat-timing); top with partitions 468.7 to 647.2 ps, 178.6 ps of skew at SS after the tree; flat figures on the routed top not yet | 28, 29 |
+| partition clock budget (plan) | 190 ps and 25 ps | 241.7 ps mean arrival at the port registers in sign-off, 40.7 ps of skew flat | 28 |
+| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% in sign-off; top not yet | 28 |
+| power on the workload | | lane_bank 39.6 mW at TT | 28 |
+| layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 28 |
+| cells (estimates) | 26,000 and 18,000 | 33,200 and 47,318 at synthesis, the corrected planned sizes | 28, 29 |
 
 ## Closed and open
 
@@ -37,25 +37,26 @@ Closed:
 - the Murphi models of the miss protocol (`make model`)
 - the full RTL at `COLUMNS` = 4, with the grant loop closed in one cycle from registered row equalities, cycle-exact against the previous cluster (scripts/grant_equivalence.sh)
 - the reference model and the self-checking bench: twelve runs pass, coverage passes, mutants 30 of 30 and 19 of 20 at the top, one survivor listed
-- the partition routed without violations on M2 to M5 and streamed to GDS (run 20), with sign-off's routing, drc, lvs, equiv, gatesim, macros, clocks, power, ir, crossings, coverage and mutants passing in its whole run; its scan outputs now have port buffers and synthesis keeps the RTL's state encodings
-- the partition abstract that the top's flow reads is the signed-off one: the LEF written from the clock tree database and the routed partition's are identical (obstructions on M1 to M5 over the whole die)
-- the top's scan enable and test mode nets have buffer trees (584 and 8 buffers), and its hold repair after the tree reaches -15.4 ps with the HB delay cells
-- the top's global route completes with 1,051 units of overflow (run 26)
-- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit 95349ae, in 34 minutes while the partition and the top ran beside it
-- the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, now holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone agrees with sign-off to 0.1 ps), scan shift through every chain (`make scan-shift`, 4 x 1,617 or 1,618 flops in the partition of run 20), the four-state reset run and the Vt-mix check
+- every result rebuilds from committed files: both levels were built again from an empty build folder in runs 28 and 29
+- the partition routed without violations on M2 to M5 and streamed to GDS (run 28), with sign-off's slack (every corner, both modes), routing, drc, lvs, equiv, gatesim, macros, clocks, power, ir, crossings, coverage and mutants passing in its whole run; every port of it has a port buffer, and synthesis keeps the RTL's registers and state encodings
+- the partition abstract that the top's flow reads is the signed-off one: the LEF written from the clock tree database of run 28 and the routed partition's are identical (obstructions on M1 to M5 over the whole die)
+- the top's scan enable and test mode nets have buffer trees (584 and 8 buffers)
+- the top's global route completes, with 586 units of overflow in run 29 (1,051 in run 26)
+- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit bea38a3, in 34 minutes while the partition and the top ran beside it
+- the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`, 4 x 1,641 or 1,642 flops in the partition of run 28), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
-- the partition's hold (-4.1 ps at 1 endpoint at SS, -2.2 ps at 7 at FF), its slew on four nets now that signals stop at M5 (68 pins, worst 389 ps at SS against 320), and a port buffer on `scan_in[3]`: the ECO stage made those edits (run 25), but its incremental route did not converge
-- the partition's `rtl` check: 738 registers unpaired, since synthesis merges equal registers and drops constant ones
-- the top's detailed route (run 27, one pass), GDS and whole sign-off, and with them its flat clock figures, IR drop, power and the cut counts against the global route
-- the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion, -635.5 ps at global route; the scan inputs' functional-mode timing into the first partition, -89.7 ps after the tree
+- the partition's slew on one scan enable branch at FF (17 pins, worst 330.3 ps against 320) and its `rtl` check (78 registers, through 10 constant or equal RTL registers that synthesis still removes or merges)
+- the top's detailed route (run 29, two passes), GDS and whole sign-off, and with them its flat clock figures, IR drop, power and the cut counts against the global route
+- the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped
+- the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
 - the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself
-- the partition's own clock budget of the plan (240.5 ps and 32.7 ps against 190 ps and 25 ps)
-- one surviving mutant in the R FIFO's reset handshake, which no port shows
+- the partition's own clock budget of the plan (241.7 ps against 190 ps)
+- one surviving mutant in the R FIFO's reset handshake, which no port shows, and three survivors of the partition's sign-off mutants (29, 95 and 97 in run 28)
 
 ## RTL freeze
 
-RTL is frozen at commit df4473a. The whole sign-off runs of the partition (runs 18 and 20) and the top's runs through its global route asked for no RTL change: the gate-level failure was the bench's power-up sequence, the `rtl` check's points come from synthesis, and the top's routing problem is one of floorplan and layers; spreading the arbitration cluster, the next step, is a floorplan change. The top has not been through a whole sign-off run, so its checks on a final netlist may still call for one. CI runs coverage with the bench and mutants since the freeze.
+RTL is frozen at commit df4473a. The whole sign-off runs of the partition (runs 18, 20 and 28) and the top's runs through its global route asked for no RTL change: the gate-level failure was the bench's power-up sequence, the `rtl` check's points come from synthesis, and the top's routing problem is one of floorplan and layers; spreading the arbitration cluster, the next step, is a floorplan change. The top has not been through a whole sign-off run, so its checks on a final netlist may still call for one. CI runs coverage with the bench and mutants since the freeze.
 
 ## Tools
 
