@@ -65,3 +65,36 @@ power on the workload at TT       39.36 mW                               39.56 m
 * mutants passed with three survivors named in its notes (29, 95 and 97), each given to the bench for a better test.
 * Clock arrival at the port registers 241.7 ps mean at SS with 11.5 ps of port skew; drc, lvs, equiv, gatesim,
   routing, macros, grid, corners, crossings and coverage pass.
+
+Run 29, top (commit bea38a3, 8 threads, views from run 28's clock tree database)
+-------------------------------------------------------------------------------
+
+* Synthesis 47,318 cells (47,321 in run 22). Chains ``2242 top flops`` or 2,243 each for the four core chains and
+  1,099 for the noc chain; ``fanout_tree: scan_en drives 10077 pins through 584 buffers in 3 levels``.
+* Clock tree: the partitions' views give ``cts: partition latency 144.8 to 182.5 ps`` and a register target of 558.9
+  ps. After the tree the clock reaches the registers at ``468.65`` to ``647.22`` ps at SS, 178.6 ps of skew (131.9 ps in
+  run 22). The spread is in the gated branches, which the tree builder does not balance: behind clock_gate_tap_4_1
+  alone ``1975 registers, 548.9 to 646.4 ps``. Setup repair stopped at ``-106.232`` ps on ``u_part0/scan_in[1]``. Hold
+  repair found ``9297 endpoints with hold violations`` and stopped on its 10% cap at ``-76.892`` ps (TNS -884 ps) with
+  6,735 buffers (-15.4 ps with 6,698 in run 22). SLVT 22.3%.
+* Global route: 586 units of overflow (M6 329, M4 129, M2 119; 1,051 in run 26) and ``wns max -869.34``, ``tns max
+  -305068.00`` on global-route parasitics. The worst path's launch clock crosses three trunk segments that take 273.6,
+  294.3 and 89.1 ps of wire (slews of 822 and 883 ps). clock_trunk_6 joins four buffers between x 238 and 392 um on the
+  middle channel's centre line, 154 um apart, and has 673 um of guides (337 um of them on M7, the vertical layer): it
+  detours over the partitions around the channel's congestion. Those trunk nets lost their double-width rule before
+  global routing (the window of record 016), which did not cause the detour but leaves nothing to hold them in the
+  channel.
+* Cut check on this global route (scripts/target_cuts.tcl): ``middle channel, cluster west edge: ... global route 432
+  nets on 467 tracks ... of 306 usable, 153%`` and ``east edge ... 456 nets on 500 tracks ... 163%`` (FAIL; the
+  limit is 80%); the band centres pass at 64% and 62%.
+* Experiment, not adopted: the same global route with clock nets held to M6 and M7 (``set_routing_layers -clock
+  M6-M7`` after the pre-route hook, FLOW_VARIANT clk, 3 threads). Overflow rose to 1,569 (M6 1,057, M7 246), setup to
+  -789.9 ps, and the same trunk segments still took 220.1 and 230.7 ps: the layers are not the cause, the channel's
+  horizontal capacity at the trunk's line is.
+* Detailed route: ``DETAILED_ROUTE_END_ITERATION = 1`` ends after pass 1, not pass 0, so the route has two passes. The
+  first left 33,918 violations after about 75 minutes on 8 threads.
+
+The next floorplan step follows from the guides. The trunk has to own its tracks in the middle channel, either by a
+pre-route of the trunk nets before the rest or by a routing blockage for signals on its line, and the arbitration
+cluster's horizontal wiring has to leave the channel for the rows of the partitions beside it or the bands, as
+record 016 found.
