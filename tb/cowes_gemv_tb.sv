@@ -1280,6 +1280,31 @@ module cowes_gemv_tb;
       push_config(ids[i]);
     push_interleaved(ids);
     wait_quiet();
+
+    // Reset with delta beats held in the lanes
+    // The delta stream is held off until the egress holds a beat and the lanes behind it hold
+    // their first beats, so a lane whose delta register outlives the reset sends a beat after it.
+    delta_hold = 1'b1;
+    ids.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      ids.push_back(new_token(lane, 0, 8'hff, random_between(-6, 6), 64, 32, adapter_a(lane + 16), adapter_b(lane + 16)));
+    foreach (ids[i])
+      push_config(ids[i]);
+    push_interleaved(ids);
+    while (!m_axis_delta_tvalid)
+      @(posedge core_clk);
+    wait_cycles(200);
+    core_reset(3);
+    delta_hold = 1'b0;
+    wait_cycles(200);
+
+    ids.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      ids.push_back(new_token(lane, 1, 8'hff, random_between(-6, 6), 64, 32, adapter_a(lane + 16), adapter_b(lane + 16)));
+    foreach (ids[i])
+      push_config(ids[i]);
+    push_interleaved(ids);
+    wait_quiet();
     if (tokens_lost == 0)
       fail("no token was in flight at a core reset");
   endtask
