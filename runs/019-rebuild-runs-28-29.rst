@@ -62,7 +62,12 @@ power on the workload at TT       39.36 mW                               39.56 m
   u_lane.u_mac.product_valid[2] and 5 more``, through which sign-off finds every difference comes. These are constant
   bits and equal bits that synthesis still removes or merges, most likely after it maps the flops to single-bit cells,
   which do not carry the attribute.
-* mutants passed with three survivors named in its notes (29, 95 and 97), each given to the bench for a better test.
+* mutants passed with three survivors named in its notes (29, 95 and 97). The core_reset run now resets the core
+  while the lanes hold delta beats behind a stalled delta stream; on a copy of the RTL with survivor 29's fault (the
+  delta link registers of lane_mac.sv:385 not cleared by reset) it ends ``BENCH FAIL 5 errors``, first ``lane 1 sent
+  a delta beat with none expected``, and the twelve runs pass on the design in 15.4 s. Survivors 95 (wake_seen held
+  at 0) and 97 (the sweep leaves the pseudo-LRU bits) gave output identical to the design's in all twelve runs and
+  are most likely equivalent (signoff/pending); the partition's sign-off mutants have not run again on the new bench.
 * Clock arrival at the port registers 241.7 ps mean at SS with 11.5 ps of port skew; drc, lvs, equiv, gatesim,
   routing, macros, grid, corners, crossings and coverage pass.
 
@@ -96,5 +101,5 @@ Run 29, top (commit bea38a3, 8 threads, views from run 28's clock tree database)
 
 The next floorplan step follows from the guides. The trunk has to own its tracks in the middle channel, either by a
 pre-route of the trunk nets before the rest or by a routing blockage for signals on its line, and the arbitration
-cluster's horizontal wiring has to leave the channel for the rows of the partitions beside it or the bands, as
+cluster's horizontal wiring has to spread along the channel, or move into the partitions' inner-edge rows by an RTL change, as
 record 016 found.

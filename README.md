@@ -52,7 +52,7 @@ Open, each with its figure in signoff/pending:
 - the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
 - the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself
 - the partition's own clock budget of the plan (241.7 ps against 190 ps)
-- one surviving mutant in the R FIFO's reset handshake, which no port shows, and three survivors of the partition's sign-off mutants (29, 95 and 97 in run 28)
+- one surviving mutant in the R FIFO's reset handshake, which no port shows, and two survivors of the partition's sign-off draw in run 28 that are most likely equivalent (a third now fails the core_reset run)
 
 ## RTL freeze
 
