@@ -60,8 +60,11 @@ power on the workload at TT       39.36 mW                               39.56 m
 * rtl: ``78 of 6823 registers' next states differ from the RTL``, and ``10 registers of the RTL have no partner:
   u_lane.active_down_last[1], u_lane.active_down_last[0], u_lane.active_up_last[1], u_lane.active_up_last[0],
   u_lane.u_mac.product_valid[2] and 5 more``, through which sign-off finds every difference comes. These are constant
-  bits and equal bits that synthesis still removes or merges, most likely after it maps the flops to single-bit cells,
-  which do not carry the attribute.
+  bits and equal bits that synthesis still removes or merges. A Yosys run of the same steps on the partition shows one
+  cause: ``wreduce`` narrows u_lane.u_mac.feed_valid from 4 bits to 1, since with four columns every bit has the same
+  D, and it does so with the keep attribute set again just before it (``cell $sdff ... parameter \WIDTH 1``). Setting
+  keep on the single-bit flops after techmap changed nothing (the same netlist, 6,566 flops). Where the constant low
+  bits of active_down_last go was not traced. The next synthesis runs wreduce on every cell but the flops.
 * mutants passed with three survivors named in its notes (29, 95 and 97). The core_reset run now resets the core
   while the lanes hold delta beats behind a stalled delta stream; on a copy of the RTL with survivor 29's fault (the
   delta link registers of lane_mac.sv:385 not cleared by reset) it ends ``BENCH FAIL 5 errors``, first ``lane 1 sent
