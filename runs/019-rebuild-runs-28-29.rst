@@ -100,7 +100,9 @@ Run 29, top (commit bea38a3, 8 threads, views from run 28's clock tree database)
   -789.9 ps, and the same trunk segments still took 220.1 and 230.7 ps: the layers are not the cause, the channel's
   horizontal capacity at the trunk's line is.
 * Detailed route: ``DETAILED_ROUTE_END_ITERATION = 1`` ends after pass 1, not pass 0, so the route has two passes. The
-  first left 33,918 violations after about 75 minutes on 8 threads.
+  first left 33,918 violations, the second ``Number of violations = 9567`` (3 h 8 min for both on 8 threads):
+  4,579 end-of-line keep-outs, 1,649 shorts (852 on M2, 429 on M4, 276 on M3), 1,261 metal spacing, 1,065 end-of-line,
+  373 cut spacing and 550 rechecks, almost all on M2 to M4.
 
 The next floorplan step follows from the guides. The trunk has to own its tracks in the middle channel, either by a
 pre-route of the trunk nets before the rest or by a routing blockage for signals on its line, and the arbitration

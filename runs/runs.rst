@@ -286,3 +286,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 0
      - 5,463 (standard cells)
      - 019-rebuild-runs-28-29.rst
+   * - 29
+     - cowes_gemv
+     - synthesis to detailed route from run 28's views: 586 overflow at global route, -869.3 ps behind three detoured trunk segments, hold -76.9 ps after the capped repair; two detailed-route passes leave 9,567 violations
+     - -869.3 (global route)
+     - -305,068
+     - -76.9 (tree)
+     - 586
+     - 9,567
+     -
+     - 019-rebuild-runs-28-29.rst
