@@ -99,8 +99,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # Global routing stops its overflow passes after ten and keeps what overflow is left, which detailed routing then
 # reports as violations. Thirty passes took about three minutes each on this die.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Detailed routing stops after its first pass and keeps what violations are left, which sign-off then lists: on this
-# congested top that pass alone takes about 60 minutes on 8 threads, and it had 8,446 violations at 30% of it (run 26).
+# Detailed routing stops after its second pass (passes 0 and 1) and keeps what violations are left, which sign-off then
+# lists: on this congested top the two take about three hours on 8 threads and leave 9,567 violations (run 29).
 export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl
 
