@@ -108,3 +108,13 @@ The next floorplan step follows from the guides. The trunk has to own its tracks
 pre-route of the trunk nets before the rest or by a routing blockage for signals on its line, and the arbitration
 cluster's horizontal wiring has to spread along the channel, or move into the partitions' inner-edge rows by an RTL change, as
 record 016 found.
+* Finish (``make cowes_gemv-final``, 23 min): streamed to GDS with the eight partitions merged from run 28's GDS. The
+  flow's own report on the extracted top at SS: ``wns max -948.54``, ``tns max -296250.66``, 1,490 setup, 3,166 hold,
+  876 slew and 2 capacitance violations; design area 136,079 um2.
+* ``make targets-cowes_gemv`` on the finished top: channels (11.77 and 11.88 um), bands, die (619.974 x 300.780 um,
+  2.06:1), pin sides and layers pass, SLVT 22.3%; the routing cuts fail as above.
+
+.. image:: cowes_gemv_final.png
+
+The finished top of run 29, M2 to M7 of its GDS: the M7 wiring (olive) covers the partitions around the middle of the
+die, where the links to the arbitration cluster and the detoured trunk climb out of the middle channel.
