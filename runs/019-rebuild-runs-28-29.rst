@@ -117,4 +117,4 @@ record 016 found.
 .. image:: cowes_gemv_final.png
 
 The finished top of run 29, M2 to M7 of its GDS: the M7 wiring (olive) covers the partitions around the middle of the
-die, where the links to the arbitration cluster and the detoured trunk climb out of the middle channel.
+die, over the window where the global route overflowed and the trunk segments detoured.
