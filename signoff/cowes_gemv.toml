@@ -100,8 +100,8 @@ reason = "scan flops replace the flops after the floorplan and are stitched afte
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ar_fifo.wr_gray", "u_ar_fifo.rd_gray", "u_r_fifo.wr_gray", "u_r_fifo.rd_gray", "u_ar_fifo.wr_binary[2]", "u_ar_fifo.rd_binary[2]", "u_r_fifo.wr_binary[2]", "u_r_fifo.rd_binary[2]"]
-reason = "Gray pointers of the two asynchronous FIFOs, each bit into a two-stage synchronizer; synthesis merges the top bit of each binary count with the equal Gray bit"
+from = ["u_ar_fifo.wr_gray", "u_ar_fifo.rd_gray", "u_r_fifo.wr_gray", "u_r_fifo.rd_gray"]
+reason = "Gray pointers of the two asynchronous FIFOs, each bit into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
