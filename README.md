@@ -14,8 +14,8 @@ The bench figures come from commit e1ee964 (CI at bea38a3 repeats them), the par
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +35.7 ps in sign-off; cowes_gemv -106.2 ps after its clock tree on `scan_in[1]` into `u_part0` (placement parasitics), -869.3 ps at global route, where three trunk segments in the congested middle channel detour and take 220 to 300 ps each | 28, 29 |
-| hold at FF | no violation | lane_bank +9.9 ps in sign-off; cowes_gemv -76.9 ps after its capped hold repair | 28, 29 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +35.7 ps in sign-off; cowes_gemv -948.5 ps routed and extracted (make flat-timing and the flow's report agree), -869.3 ps at global route, where three trunk segments in the congested middle channel detour and take 220 to 300 ps each | 28, 29 |
+| hold at FF | no violation | lane_bank +9.9 ps in sign-off; cowes_gemv -668.9 ps routed (make flat-timing), -76.9 ps after its capped hold repair on placement parasitics | 28, 29 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
 | SLVT share | at most 28% per level | lane_bank 0.5% routed; cowes_gemv 22.3% after its clock tree | 28, 29 |
@@ -23,7 +23,7 @@ The bench figures come from commit e1ee964 (CI at bea38a3 repeats them), the par
 | outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 15 |
 | channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 15 |
 | pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 28, 15 |
-| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS (make flat-timing); top with partitions 468.7 to 647.2 ps, 178.6 ps of skew at SS after the tree; flat figures on the routed top not yet | 28, 29 |
+| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS; routed top with its partitions 1,379.5 ps and 842.2 ps at SS, behind the detoured trunk segments (make flat-timing) | 28, 29 |
 | partition clock budget (plan) | 190 ps and 25 ps | 241.7 ps mean arrival at the port registers in sign-off, 40.7 ps of skew flat | 28 |
 | static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% in sign-off; top not yet | 28 |
 | power on the workload | | lane_bank 39.6 mW at TT | 28 |
