@@ -56,7 +56,7 @@ Open, each with its figure in signoff/pending:
 
 ## RTL freeze
 
-RTL is frozen at commit df4473a. The whole sign-off runs of the partition (runs 18, 20 and 28) and the top's runs through its global route asked for no RTL change: the gate-level failure was the bench's power-up sequence, the `rtl` check's points come from synthesis, and the top's routing problem is one of floorplan and layers; spreading the arbitration cluster, the next step, is a floorplan change. The top has not been through a whole sign-off run, so its checks on a final netlist may still call for one. CI runs coverage with the bench and mutants since the freeze.
+RTL is frozen at commit df4473a. The whole sign-off runs of the partition (runs 18, 20 and 28) and the top's run 29 asked for no RTL change: the gate-level failure of run 18 was the bench's power-up sequence, the `rtl` check's points come from synthesis (the top's passes since synthesis keeps its registers), equiv and gatesim pass on the routed top, and the top's routing and clock problems are ones of floorplan: the trunk needs its own tracks in the middle channel, and spreading the arbitration cluster is a floorplan change. CI runs coverage with the bench and mutants since the freeze.
 
 ## Tools
 
