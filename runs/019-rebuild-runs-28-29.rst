@@ -118,3 +118,20 @@ record 016 found.
 
 The finished top of run 29, M2 to M7 of its GDS: the M7 wiring (olive) covers the partitions around the middle of the
 die, over the window where the global route overflowed and the trunk segments detoured.
+
+The routed top's own checks and sign-off (run 29)
+-------------------------------------------------
+
+* ``make flat-timing`` on both levels' final netlists and SPEFs (378,054 cells, 61,512 core_clk flops of which 52,528
+  in the partitions): setup -948.5 ps and hold -712.3 ps at SS in the functional mode, setup -367.5 ps and hold -668.9
+  ps at FF, shift setup -532.2 ps at SS; clock insertion ``1379.5 ps at u_miss_collector/slot_valid[6]`` with 842.2 ps
+  of skew at SS. The flow's final report gives the same setup figure at SS (-948.54 ps) and a setup skew of 1,024 ps
+  from a queue head launched at 1,358 ps. Every figure fails its target; the clock figures come from the detoured trunk
+  segments of the global route, which the detailed route kept.
+* ``signoff run signoff/cowes_gemv.toml -j 9 --record`` (whole) had passed lock, design, bench, coverage, size,
+  structure, rtl (which the top fails no more now that synthesis keeps its registers), placement, mutants and grid
+  when this record was written. equiv and gatesim failed only on their pending rows, which are removed. crossings
+  failed on ``u_ar_fifo.wr_binary[2], u_ar_fifo.rd_binary[2], u_r_fifo.wr_binary[2], u_r_fifo.rd_binary[2]: matches
+  no crossing``: the synchronizer entry listed the binary counts' top bits, which synthesis used to merge with the
+  equal Gray bits and now keeps apart. With them taken out of the entry, ``signoff run --only crossings`` passes.
+  The top's mutants name one survivor, the R FIFO's rd_peer_seen (already listed).
