@@ -135,3 +135,5 @@ The routed top's own checks and sign-off (run 29)
   no crossing``: the synchronizer entry listed the binary counts' top bits, which synthesis used to merge with the
   equal Gray bits and now keeps apart. With them taken out of the entry, ``signoff run --only crossings`` passes.
   The top's mutants name one survivor, the R FIFO's rd_peer_seen (already listed).
+* ``make scan-shift-cowes_gemv`` on the routed top with its partitions: ``scan_shift: PASS, 5 chains`` (four core
+  chains of 15,370 or 15,379 flops through the partitions, the noc chain of 1,099), 19 min.

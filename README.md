@@ -43,7 +43,7 @@ Closed:
 - the top's scan enable and test mode nets have buffer trees (584 and 8 buffers)
 - the top's global route completes, with 586 units of overflow in run 29 (1,051 in run 26)
 - CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit bea38a3, in 34 minutes while the partition and the top ran beside it
-- the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`, 4 x 1,641 or 1,642 flops in the partition of run 28), the four-state reset run and the Vt-mix check
+- the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
 - the partition's slew on one scan enable branch at FF (17 pins, worst 330.3 ps against 320) and its `rtl` check (78 registers, through 10 constant or equal RTL registers that synthesis still removes or merges)
