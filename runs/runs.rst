@@ -288,11 +288,11 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 019-rebuild-runs-28-29.rst
    * - 29
      - cowes_gemv
-     - synthesis to detailed route from run 28's views: 586 overflow at global route, -869.3 ps behind three detoured trunk segments, hold -76.9 ps after the capped repair; two detailed-route passes leave 9,567 violations
-     - -869.3 (global route)
-     - -305,068
-     - -76.9 (tree)
+     - synthesis to GDS from run 28's views: 586 overflow at global route, three trunk segments detoured in the middle channel; two detailed-route passes leave 9,567 violations; whole sign-off (slack, electrical and lvs open, 370 shorts)
+     - -948.5
+     - -282,900
+     - -668.9
      - 586
      - 9,567
-     -
+     - 136,079 (design area, flow report)
      - 019-rebuild-runs-28-29.rst
