@@ -137,3 +137,10 @@ The routed top's own checks and sign-off (run 29)
   The top's mutants name one survivor, the R FIFO's rd_peer_seen (already listed).
 * ``make scan-shift-cowes_gemv`` on the routed top with its partitions: ``scan_shift: PASS, 5 chains`` (four core
   chains of 15,370 or 15,379 flops through the partitions, the noc chain of 1,099), 19 min.
+* Later in the same whole run: slack open, ``setup/func/SS: -0.94854 ns ... u_arb_cluster/g_compare[6].g_other[4]
+  .g_pair.u_match/equal$_DFFE_PP_/QN to u_arb_cluster/g_queue[6].u_queue/_2312_/ENA; 1470 of 22417 endpoints miss``
+  and ``hold/func/SS: -0.7123 ns``, 2,557 endpoints, as flat timing found. electrical open, ``slew/func/SS: 872 pins
+  over; worst scan_en_tree_2_3_buffer/A 1.701 ns``: the scan enable tree, which every stage holds constant and no
+  repair touches, has second-level nets that detour like the trunk. lvs open, ``370 shorts: VDD to VSS to
+  alloc_bank[1] to alloc_bank[2]``, the rest mostly in the return crossbar halves, most likely the detailed route's
+  unresolved shorts. parasitics, corners and grid pass; macros fails only on its pending row, which is removed.
