@@ -144,3 +144,6 @@ The routed top's own checks and sign-off (run 29)
   repair touches, has second-level nets that detour like the trunk. lvs open, ``370 shorts: VDD to VSS to
   alloc_bank[1] to alloc_bank[2]``, the rest mostly in the return crossbar halves, most likely the detailed route's
   unresolved shorts. parasitics, corners and grid pass; macros fails only on its pending row, which is removed.
+* Not finished: the whole run's drc had checked 97 of the top GDS's 385 windows in 27 minutes (two at a time) when
+  the session ended, and power, ir, clocks, sdc, constrained, exceptions and routing had not reported. Those items have
+  no result from run 29 yet.
