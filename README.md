@@ -8,7 +8,7 @@ The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 t
 
 ## Status
 
-Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), after the build folder of the earlier runs was lost with its machine. The partition of run 28 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: its timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), and two checks stay open, rtl (78 registers) and electrical (17 pins 3% over the slew limit at FF). The top's run 29 is routed and streamed to GDS with the eight partitions merged, but dirty: 586 units of overflow at global route, 9,567 violations after two detailed-route passes, and -948.5 ps of setup at SS, chiefly because three clock trunk segments in the congested middle channel detour around it. Its whole sign-off run (record 019) finds slack, electrical and lvs open: setup -948.5 ps and hold -712.3 ps at SS through the arbitration cluster, 872 slew pins led by the scan enable tree's detoured nets, and 370 shorts in the GDS, one of them between VDD and VSS. rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass on it, and flat timing and scan shift ran through the whole design. RTL is frozen at commit df4473a.
+Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), after the build folder of the earlier runs was lost with its machine. The partition of run 28 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: its timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), and two checks stay open, rtl (78 registers) and electrical (17 pins 3% over the slew limit at FF). The top's run 29 is routed and streamed to GDS with the eight partitions merged, but dirty: 586 units of overflow at global route, 9,567 violations after two detailed-route passes, and -948.5 ps of setup at SS, chiefly because three clock trunk segments in the congested middle channel detour around it. Its whole sign-off run (record 019) finds slack, electrical and lvs open: setup -948.5 ps and hold -712.3 ps at SS through the arbitration cluster, 872 slew pins led by the scan enable tree's detoured nets, and 370 shorts in the GDS, one of them between VDD and VSS. rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass on it, and flat timing and scan shift ran through the whole design. The run had not finished drc (97 of 385 windows), power, ir, clocks and the constraint checks when the session ended, so the top has no result for those yet. RTL is frozen at commit df4473a.
 
 The bench figures come from commit e1ee964 (CI at bea38a3 repeats them; the core_reset run extended at bdac775 passes with the other eleven), the partition's from its whole sign-off run 28 (layout of commit bea38a3, figures in runs/signoff.csv, flat timing and targets run on the same database), and the top's from run 29 (layout of commit bea38a3; crossings ran again after the entry fix of c6aa841) and runs 21 to 27 before it. runs/runs.rst lists every run.
 
@@ -47,7 +47,7 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 - the partition's slew on one scan enable branch at FF (17 pins, worst 330.3 ps against 320) and its `rtl` check (78 registers, through 10 constant or equal RTL registers that synthesis still removes or merges)
-- the top's detailed route (9,567 violations after two passes in run 29) and its whole sign-off run; the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%)
+- the top's detailed route (9,567 violations after two passes in run 29), the LVS shorts that it leaves (370, one between VDD and VSS), and the sign-off checks that have no result on it yet (drc, power, ir, clocks, sdc, constrained, exceptions, routing); the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%)
 - the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped
 - the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
 - the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself
