@@ -4,11 +4,11 @@ cowes-gemv is a multi-adapter LoRA GEMV unit for decode. Eight lanes each take o
 
 ![routed partition](runs/lane_bank_final.png)
 
-The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_placed.png shows the placed top.
+The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_final.png shows the finished top of run 29, and runs/cowes_gemv_placed.png an earlier placed top.
 
 ## Status
 
-Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), after the build folder of the earlier runs was lost with its machine. The partition of run 28 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: its timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), and two checks stay open, rtl (78 registers) and electrical (17 pins 3% over the slew limit at FF). The top's run 29 is routed and streamed to GDS with the eight partitions merged, but dirty: 586 units of overflow at global route, 9,567 violations after two detailed-route passes, and -948.5 ps of setup at SS, chiefly because three clock trunk segments in the congested middle channel detour around it. Its whole sign-off run (record 019) finds slack, electrical and lvs open: setup -948.5 ps and hold -712.3 ps at SS through the arbitration cluster, 872 slew pins led by the scan enable tree's detoured nets, and 370 shorts in the GDS, one of them between VDD and VSS. rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass on it, and flat timing and scan shift ran through the whole design. The run had not finished drc (97 of 385 windows), power, ir, clocks and the constraint checks when the session ended, so the top has no result for those yet. RTL is frozen at commit df4473a.
+Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), after the build folder of the earlier runs was lost with its machine. The partition of run 28 routes its signals on M2 to M5 with no violation, is streamed to GDS and has been through the whole `signoff run`: its timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), and two checks stay open, rtl (78 registers) and electrical (17 pins 3% over the slew limit at FF). The run's verdict was SIGNOFF FAIL only because slack still had a pending row, which is removed. The top's run 29 is routed and streamed to GDS with the eight partitions merged, but dirty: 586 units of overflow at global route, 9,567 violations after two detailed-route passes, and -948.5 ps of setup at SS, chiefly because three clock trunk segments in the congested middle channel detour around it. Its whole sign-off run (record 019) finds slack, electrical and lvs open: setup -948.5 ps and hold -712.3 ps at SS through the arbitration cluster, 872 slew pins led by the scan enable tree's detoured nets, and 370 shorts in the GDS, one of them between VDD and VSS. rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass on it, and flat timing and scan shift ran through the whole design. The run had not finished drc (97 of 385 windows), power, ir, clocks and the constraint checks when the session ended, so the top has no result for those yet. RTL is frozen at commit df4473a.
 
 The bench figures come from commit e1ee964 (CI at bea38a3 repeats them; the core_reset run extended at bdac775 passes with the other eleven), the partition's from its whole sign-off run 28 (layout of commit bea38a3, figures in runs/signoff.csv, flat timing and targets run on the same database), and the top's from run 29 (layout of commit bea38a3; crossings ran again after the entry fix of c6aa841) and runs 21 to 27 before it. runs/runs.rst lists every run.
 
