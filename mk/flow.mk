@@ -100,9 +100,10 @@ lane_bank-route: $(LANE_BANK_OUT)/routed.odb
 # chain's views, sign-off and the top therefore take the finished partition.
 LANE_BANK_ECO = $(LANE_BANK_OUT)/eco
 LANE_BANK_ECO_RESULTS = $(LANE_BANK_OUT)/orfs/results/asap7/lane_bank/eco
-LANE_BANK_ECO_ROUTE_PASSES ?= 10
-LANE_BANK_ECO_HOLD_MARGIN ?= 0
+LANE_BANK_ECO_ROUTE_PASSES ?= 64
+LANE_BANK_ECO_HOLD_MARGIN ?= 5
 LANE_BANK_ECO_REROUTE_NETS ?=
+LANE_BANK_ECO_FULL_ROUTE ?= 1
 $(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl
 	@mkdir -p $(LANE_BANK_ECO) $(LANE_BANK_ECO_RESULTS)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) run \
@@ -115,16 +116,22 @@ $(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl
 	  ECO_IN=$(abspath $(LANE_BANK_RESULTS)/6_1_fill.odb) ECO_SDC=$(abspath $(LANE_BANK_OUT)/final.sdc) \
 	  ECO_SPEF=$(abspath $(LANE_BANK_OUT)/final.spef) ECO_OUT=$(abspath $(LANE_BANK_ECO_RESULTS)/6_1_fill.odb) \
 	  ECO_OUT_SDC=$(abspath $(LANE_BANK_ECO_RESULTS)/6_1_fill.sdc) ECO_OUT_DIR=$(abspath $(LANE_BANK_ECO)) \
-	  ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_CLOCK_PORTS=core_clk ECO_ROUTE_PASSES=$(LANE_BANK_ECO_ROUTE_PASSES) ECO_HOLD_MARGIN=$(LANE_BANK_ECO_HOLD_MARGIN) 'ECO_REROUTE_NETS=$(LANE_BANK_ECO_REROUTE_NETS)' \
+	  ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_CLOCK_PORTS=core_clk ECO_ROUTE_PASSES=$(LANE_BANK_ECO_ROUTE_PASSES) ECO_HOLD_MARGIN=$(LANE_BANK_ECO_HOLD_MARGIN) 'ECO_REROUTE_NETS=$(LANE_BANK_ECO_REROUTE_NETS)' ECO_FULL_ROUTE=$(LANE_BANK_ECO_FULL_ROUTE) \
 	  >$(LANE_BANK_ECO)/eco.log 2>&1
 	$(LANE_BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(LANE_BANK_ECO_RESULTS)/6_final.gds $(LANE_BANK_ECO)/final.gds
 	cp $(LANE_BANK_ECO_RESULTS)/6_final.v $(LANE_BANK_ECO)/final.v
-	cp $(LANE_BANK_ECO_RESULTS)/6_final.sdc $(LANE_BANK_ECO)/final.sdc
+	# The variant has no routed stage, whose SDC the flow's finishing takes: the ECO writes its own.
+	cp $(LANE_BANK_ECO_RESULTS)/6_1_fill.sdc $(LANE_BANK_ECO)/final.sdc
 	cp $(LANE_BANK_ECO_RESULTS)/6_final.spef $(LANE_BANK_ECO)/final.spef
 	cp $(LANE_BANK_ECO_RESULTS)/6_final.odb $@
 
 lane_bank-eco: $(LANE_BANK_ECO)/final.odb
+
+# DELIVERED PARTITION
+# The partition that the sign-off views, the top's abstract and GDS, the scan simulation and the level scripts take:
+# the ECO's result (run 31).
+LANE_BANK_DONE ?= $(LANE_BANK_ECO)
 
 # FINISHING
 $(LANE_BANK_OUT)/final.odb: $(LANE_BANK_OUT)/routed.odb
@@ -143,7 +150,7 @@ lane_bank-final: $(LANE_BANK_OUT)/final.odb
 # One session for each corner: with several corners loaded, every view gets the slow clock-to-output.
 LANE_BANK_SIGNOFF_VIEWS = $(LANE_BANK_OUT)/views
 
-$(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef: $(LANE_BANK_OUT)/final.odb flow/abstract/views.tcl constraints/lane_bank_func.sdc
+$(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef: $(LANE_BANK_DONE)/final.odb flow/abstract/views.tcl constraints/lane_bank_func.sdc
 	@mkdir -p $(dir $@)
 	for view in slow:WC fast:BC typical:TC; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
@@ -152,7 +159,7 @@ $(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef: $(LANE_BANK_OUT)/final.odb flow/abstra
 	    CORNER=$${view#*:} NUM_CORES=2 \
 	    OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys) \
 	    RUN_SCRIPT=$(abspath flow/abstract/views.tcl) RUN_LOG_NAME_STEM=views_$${view%:*} \
-	    VIEW_ODB=$(abspath $(LANE_BANK_OUT)/final.odb) VIEW_PARASITICS=extracted VIEW_SDC=$(abspath constraints/lane_bank_func.sdc) \
+	    VIEW_ODB=$(abspath $(LANE_BANK_DONE)/final.odb) VIEW_PARASITICS=extracted VIEW_SDC=$(abspath constraints/lane_bank_func.sdc) \
 	    VIEW_OUT=$(abspath $(LANE_BANK_SIGNOFF_VIEWS)) VIEW_CORNER=$${view%:*} >$(LANE_BANK_SIGNOFF_VIEWS)/views_$${view%:*}.log 2>&1 || exit 1; \
 	  test -s $(LANE_BANK_SIGNOFF_VIEWS)/lane_bank_$${view%:*}.lib || { echo "no $${view%:*} view, see $(LANE_BANK_SIGNOFF_VIEWS)/views_$${view%:*}.log"; exit 1; }; \
 	done

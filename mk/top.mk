@@ -1,10 +1,12 @@
 COWES_GEMV_CORES ?= 8
 COWES_GEMV_OUT ?= build/cowes_gemv
 LANE_BANK_VIEWS ?= $(COWES_GEMV_OUT)/abstract
-# The top's flow starts from views of the partition's clock tree database, so that it need not wait for the partition's
-# routing. Sign-off reads the routed partition's views (make lane_bank-views).
-LANE_BANK_VIEW_ODB ?= $(LANE_BANK_OUT)/cts.odb
-LANE_BANK_VIEW_PARASITICS ?= placement
+# The top's flow starts from views of the delivered partition, routed and extracted. (Up to run 29 it started from the
+# partition's clock tree database with placement parasitics, so that it need not wait for the partition's routing; the
+# routed partition's clock reaches its registers later than that estimate, and the top's tree was balanced to the
+# estimate.) Sign-off reads the same partition's views (make lane_bank-views).
+LANE_BANK_VIEW_ODB ?= $(LANE_BANK_DONE)/final.odb
+LANE_BANK_VIEW_PARASITICS ?= extracted
 COWES_GEMV_RTL ?= rtl/cowes_pkg.sv \
                   $(sort $(wildcard rtl/lib/*.sv)) \
                   $(sort $(wildcard rtl/top/*.sv)) \
@@ -81,7 +83,7 @@ cowes_gemv-floorplan: $(COWES_GEMV_OUT)/floorplan.odb
 
 # PLACEMENT
 $(COWES_GEMV_OUT)/place.hash: $(COWES_GEMV_OUT)/floorplan.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/place.tcl flow/common/buffers.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
+	$(call cowes_gemv_stamp,flow/cowes_gemv/regions.tcl flow/cowes_gemv/repeaters.tcl flow/cowes_gemv/place.tcl flow/common/buffers.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
 $(COWES_GEMV_OUT)/placed.odb: $(COWES_GEMV_OUT)/place.hash $(COWES_GEMV_OUT)/floorplan.odb
 	$(COWES_GEMV_ORFS) clean_place
@@ -130,7 +132,7 @@ cowes_gemv-route: $(COWES_GEMV_OUT)/routed.odb
 
 # FINISHING
 # ASAP7 has one set of extraction rules, so a single SPEF serves the slow and the fast corner.
-LANE_BANK_GDS ?= $(LANE_BANK_OUT)/final.gds
+LANE_BANK_GDS ?= $(LANE_BANK_DONE)/final.gds
 
 $(COWES_GEMV_OUT)/final.odb: $(COWES_GEMV_OUT)/routed.odb $(LANE_BANK_GDS)
 	$(COWES_GEMV_ORFS) clean_finish

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 views = "build/lane_bank/views"
+partition = "build/lane_bank/eco/final"
 layout = "build/cowes_gemv/final"
 
 [files]
@@ -84,7 +85,7 @@ model = ["model/sram/fakeram_32x46.sv"]
 [[macro]]
 name = "lane_bank"
 lef = "$views/lane_bank.lef"
-gds = "build/lane_bank/final.gds"
+gds = "$partition.gds"
 lib = { slow = "$views/lane_bank_slow.lib", typical = "$views/lane_bank_typical.lib", fast = "$views/lane_bank_fast.lib" }
 
 [[allow]]

@@ -63,6 +63,13 @@ export PLACE_DENSITY = 0.60
 # The bands and channels are judged by their cut counts and by global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HERE)/place.tcl
+# Placement regions (flow/cowes_gemv/regions.tcl), none by default. With the crossbar's halves held in strips of the
+# bands (PLACE_REGIONS = bands), the placer moved the arbitration cluster from x 120-320 um to the die's centre: its
+# grant loop gained 33 ps at placement, but global route overflowed by 3,897 units at the crossing of the middle and
+# the central vertical channel, against 586 without regions (trial of record 021).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HERE)/regions.tcl
+export PLACE_REGIONS ?=
+export REGION_STRIP ?= 8.64
 # repair_design aims 20% under the slew and capacitance limits, for the detours that the congested middle channel
 # gives routed nets; the partition needed the same margin (run 20).
 export SLEW_MARGIN = 20
@@ -106,5 +113,5 @@ export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl
 
 # FINISHING
 # The partitions' layout comes from the routed partition's GDS, merged by name.
-LANE_BANK_GDS ?= $(ROOT)/build/lane_bank/final.gds
+LANE_BANK_GDS ?= $(ROOT)/build/lane_bank/eco/final.gds
 export ADDITIONAL_GDS = $(LANE_BANK_GDS)

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] .. common buffers.tcl]
+source [file join [file dirname [file normalize [info script]]] repeaters.tcl]
 
 proc output_net {block iterm} {
   set net [$iterm getNet]
@@ -118,8 +119,10 @@ close $report
 
 # SCAN ENABLE AND TEST MODE
 # Every stage holds both at 0 (HOLD_TEST_PINS), so repair_design leaves their nets alone: each gets its own tree here,
-# sized for the shift mode's slew.
+# sized for the shift mode's slew, and repeaters on its upper nets, which cross the die (flow/cowes_gemv/repeaters.tcl).
 foreach port {scan_en test_mode} {
-  fanout_tree [fanout_tree_port_net $port] "${port}_tree" BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 12
+  set root [fanout_tree_port_net $port]
+  fanout_tree $root "${port}_tree" BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 12
+  repeat_fanout_tree $root "${port}_tree" BUFx8_ASAP7_75t_L 120
 }
 global_connect

@@ -149,6 +149,14 @@ foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_REROUTE_NE
   if {$net eq "NULL"} { error "eco: no net $name" }
   dict set changed $name $net
 }
+# ECO_FULL_ROUTE = 1 routes every net again from the incremental global route's guides: the router's passes rework
+# the whole block anyway (runs 25 and 30), and a block without old wires gives it no pin whose access was computed
+# for a neighbourhood that has since changed. Placement and the tree's cells stay as the edits leave them.
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

@@ -1,0 +1,133 @@
+The partition's ECO routed whole, and a trial of placement regions at the top (runs 31 and 32)
+==============================================================================================
+
+Two things ran side by side: the partition's ECO for its 17 slew pins, now with every wire routed again (run 31), and
+a trial of the top's placement from run 29's floorplan, with the return crossbar's halves held in the bands and with
+repeaters on the scan enable and test mode trees (run 32, judged at global route). Each line below is the tool's own
+or a count read from its report or database.
+
+Partition ECO with a full route (run 31, ``make lane_bank-eco``, 8 threads)
+-------------------------------------------------------------------------
+
+The stage reads run 28's finished database with its SPEF, as in run 30, and its edits are the same:
+``[INFO RSZ-0034] Found 1 slew violations.``, ``[INFO RSZ-0038] Inserted 1 buffers in 1 nets.``, and ``[INFO
+RSZ-0033] No hold violations found.`` with the hold margin now at 5 ps (LANE_BANK_ECO_HOLD_MARGIN), so no endpoint was
+below it. What changed is the route: with ECO_FULL_ROUTE = 1 (the default of make lane_bank-eco) the stage takes the
+wire off every signal and clock net after the incremental global route and lets the detailed router run to its own end
+(LANE_BANK_ECO_ROUTE_PASSES = 64), since runs 25 and 30 showed that its passes rework the whole block anyway and that
+old wires beside the change lose their pin access. ``eco: 0 port buffers, 1 new, resized or moved cells, 14 cells
+beside them, 39721 nets routed again``. Placement is as before apart from the new buffer: the other cells stay LOCKED
+through detailed placement.
+
+==========  =========================  ==============
+pass        violations after the pass  elapsed
+==========  =========================  ==============
+0           11,842                     30 min 42 s
+1           1,542                      41 min 17 s
+2           883                        24 min 49 s
+3           67                         14 min 36 s
+4           19                         9 min 10 s
+5           10                         4 min 39 s
+6           10                         4 min 57 s
+7           0                          27 min 31 s
+==========  =========================  ==============
+
+The detailed route took 2 h 37 min 46 s on 8 threads (run 28's own route: 2 h 16 min 29 s, 0 after its fifth pass),
+with no pin left without an access point. On extracted parasitics after the route the stage reads ``worst slack max
+24.8`` and ``worst slack min 9.9`` ps, the same as before the edits, and its slew report lists no pin (before: the
+17 scan enable pins, ``u_bank/stage4_row[29]$_DFF_P_/SE 320.00 330.33 -10.33 (VIOLATED)`` first). The stage's recipe
+then stopped on a copy: the ORFS variant has no routed stage, so ``do-6_report`` writes no 6_final.sdc. The recipe
+now copies the ECO's own SDC (6_1_fill.sdc), and the last copies of this run were made by hand with that command.
+
+make targets-lane_bank on the result (build/lane_bank/eco/final.odb): ``vt mix: PASS, SLVT share 0.5% (limit
+28%)``, ``pass: utilization 55.4%`` (planned 53%, bar 48% to 58%), pins on their edges, signal wires on M1 to M5,
+``targets of lane_bank: PASS``.
+
+The chain now takes this partition (LANE_BANK_DONE in mk/flow.mk): the sign-off views (make lane_bank-views, one
+session a corner), the sign-off configuration's layout, the top's GDS and its abstract for the next top run, the scan
+shift simulation and the level scripts. signoff/lane_bank.toml holds it to run 28's finished database with a
+[frozen] section (ports, logic, placement, clock tree, pins and outline).
+
+PARTITION_SIGNOFF_RESULT
+
+Top placement regions and repeaters (run 32, judged at global route)
+---------------------------------------------------------------------
+
+Record 020 found the arbitration cluster spread over x 120 to 320 um of the 12 um middle channel, and the detailed
+route's violations there (5,700 of run 29's 9,567 between x 160 and 320 um). A read of run 29's placed database by
+unit, in 20 um steps along the channel, showed two other units in it: the miss handler at x 20 to 130 um (about 400
+um2) and the return crossbar at x 320 to 440 um (about 570 um2), whose input registers (``north_data``, and
+``bank_data`` for the south copy) the placer had put beside the bank outputs at the partitions' inner edges. The plan
+puts both halves of the crossbar in the bands.
+
+flow/cowes_gemv/regions.tcl (PRE_GLOBAL_PLACE_SKIP_IO_TCL) makes inclusive regions from PLACE_REGIONS. The trial
+started from run 29's floorplan database (flow/cowes_gemv/plan.tcl and the floorplan stage unchanged) and ran the
+flow's placement with 4 threads, then its clock tree and global route with 7.
+
+* A first version made whole bands the regions (and the west band one for the miss handler). The global placer keeps
+  a region's area for its members alone, so the rest of the top had the channels only, 11,700 um2 for about 6,000 um2
+  of cells at a density of 0.60: ``overflow: 0.904`` at iteration 470 of the first placement and rising, with the
+  wire length growing five times; it was stopped. The same with a density of 0.40 was also stopped.
+* The second version holds the crossbar's halves in a strip of 8.64 um along each band's inner edge:
+  ``regions: north_band holds 4612 cells, 635 um2 of 5338 um2 (12%)``, ``south_band holds 4620 cells, 638 um2``.
+  The middle channel then holds only the cluster and the glue between units: x 140 to 480 um at 42 to 65% cell
+  density, almost nothing west of x 80 um: the miss handler, which has no region, went to the south band (median x
+  239 um, y 9 um, against 87 and 152 um in run 29). The cluster moved to
+  the die's centre, its median x from 230 to 316 um, its core (arbiters, compares and the cluster's glue) between
+  x 244 and 402 um (5th to 95th percentile).
+* With the same regions and a density of 0.40 the cluster spread over x 100 to 480 um at 25 to 37% and the grant
+  loop failed at placement (``g_queue[0].u_queue/head_request[3]`` -69.2 ps, against +0.9 ps in run 29); that
+  variant went no further.
+
+Figures of the second version at density 0.60, against run 29 (the flow's reports, slow corner):
+
+=====================================  ==================  ==================
+figure                                 run 29              run 32 (regions)
+=====================================  ==================  ==================
+grant loop at placement (reg to reg)   +0.9 ps             +33.6 ps
+setup WNS at placement                 -61.3 ps            -57.4 ps
+setup WNS after the tree               -534.2 ps           -469.0 ps
+hold WNS after the tree                -688.2 ps           -674.2 ps
+hold buffers at the tree (limit hit)   6,735               6,765
+setup WNS / TNS at global route        -869.3 / -305,068   -642.0 / -66,117
+hold WNS at global route               -710.3 ps           -344.4 ps
+global route overflow                  586                 3,897
+overflow on M6 / M4 / M2               329 / 129 / 119     2,504 / 671 / 496
+=====================================  ==================  ==================
+
+The overflow gathers where the cluster now stands: the congestion report's entries sum to 1,158 units in the middle
+channel between x 240 and 360 um and 2,019 over the partitions beside it (M6 between the partitions' straps, 3 tracks
+to a cell), against 300 and 169 in run 29. The region does what the plan asks of the crossbar, but the cluster that
+it lets move to the centre overflows more than it did spread out, so PLACE_REGIONS stays empty in the flow and the
+mechanism stays for the next floorplan.
+
+In both databases the worst setup path at global route is the grant loop into a queue's clock gate, and its launch
+clock comes through the trunk segment ``clock_trunk_6``: its driver and three sinks stand in the middle channel
+(316.8, 238.3 and 392.5 um, y 150 to 152 um), 155 um apart, but its guides climb on M7 over the partitions to the
+north band at y 285 to 291 um, run along the band and come down again, 733 um of guides in run 32 (673 in run 29),
+102 fF, 221 ps of wire and 668 ps of slew at ``clock_trunk_7_buffer/A``. The net has lost its double-width rule
+(``ndr NULL``). The middle channel's horizontal tracks are taken by the cluster's nets before the trunk gets any, so
+the trunk's own tracks must be held for it before global route (pre-routed segments or a routing blockage that only
+the trunk may use); that is the next step for the top's clock, in both floorplans.
+
+Repeaters on the scan enable and test mode trees
+-----------------------------------------------
+
+Run 29's sign-off read ``scan_en_tree_2_3_buffer/A 1.701 ns`` of slew (four second-level inputs of the scan enable
+tree over 1.3 ns, and ``test_mode_tree_0_3_buffer/A`` 1.144 ns) against 320 ps: the trees end in a few buffers spread
+over the die, driven over up to 600 um of wire, and the flow's repair leaves these nets alone since every stage holds
+them constant. flow/cowes_gemv/repeaters.tcl, called from flow/cowes_gemv/place.tcl after each tree is built, gives
+every sink more than 120 um (Manhattan) from its net's driver a chain of BUFx8 repeaters along an L-shaped path. On
+run 29's placed database, legalized and estimated at SS in a scratch session: ``repeaters: 585 nets of scan_en_tree
+get 46 repeaters``, ``9 nets of test_mode_tree get 40 repeaters``, and no pin of either tree over 320 ps (the first
+version, which left the trees' leaf nets out, still had ``test_mode_tree_0_6_buffer/Y`` at 430 ps, since the test
+mode's leaves reach clock gates across the die). In run 32 the flow gave 30 and 31. It failed once on a bad input: the
+first version stopped with ``repeaters: net scan_en has no driving cell`` on a tree whose root is the port's own net,
+which is now started from the port's pin. The slew of the routed trees is for the next top run to show.
+
+Not done
+--------
+
+The top was not routed in detail, finished or signed off again: its databases, figures and open items remain run
+29's. Run 32's databases are not the flow's, since they started from run 29's floorplan with other thread counts; the
+next top run starts from synthesis with the delivered partition's views.
