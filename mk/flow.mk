@@ -104,7 +104,7 @@ LANE_BANK_ECO_ROUTE_PASSES ?= 64
 LANE_BANK_ECO_HOLD_MARGIN ?= 5
 LANE_BANK_ECO_REROUTE_NETS ?=
 LANE_BANK_ECO_FULL_ROUTE ?= 1
-$(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl
+$(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl scripts/def_trim_stubs.py
 	@mkdir -p $(LANE_BANK_ECO) $(LANE_BANK_ECO_RESULTS)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 	  DESIGN_CONFIG=$(abspath flow/lane_bank/config.mk) \
@@ -118,7 +118,9 @@ $(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl
 	  ECO_OUT_SDC=$(abspath $(LANE_BANK_ECO_RESULTS)/6_1_fill.sdc) ECO_OUT_DIR=$(abspath $(LANE_BANK_ECO)) \
 	  ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_CLOCK_PORTS=core_clk ECO_ROUTE_PASSES=$(LANE_BANK_ECO_ROUTE_PASSES) ECO_HOLD_MARGIN=$(LANE_BANK_ECO_HOLD_MARGIN) 'ECO_REROUTE_NETS=$(LANE_BANK_ECO_REROUTE_NETS)' ECO_FULL_ROUTE=$(LANE_BANK_ECO_FULL_ROUTE) \
 	  >$(LANE_BANK_ECO)/eco.log 2>&1
-	$(LANE_BANK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(LANE_BANK_ORFS) FLOW_VARIANT=eco do-6_report
+	python3 scripts/def_trim_stubs.py $(LANE_BANK_ECO_RESULTS)/6_final.def
+	$(LANE_BANK_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(LANE_BANK_ECO_RESULTS)/6_final.gds $(LANE_BANK_ECO)/final.gds
 	cp $(LANE_BANK_ECO_RESULTS)/6_final.v $(LANE_BANK_ECO)/final.v
 	# The variant has no routed stage, whose SDC the flow's finishing takes: the ECO writes its own.
@@ -129,9 +131,11 @@ $(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl
 lane_bank-eco: $(LANE_BANK_ECO)/final.odb
 
 # DELIVERED PARTITION
-# The partition that the sign-off views, the top's abstract and GDS, the scan simulation and the level scripts take:
-# the ECO's result (run 31).
-LANE_BANK_DONE ?= $(LANE_BANK_ECO)
+# The partition that the sign-off views, the top's abstract and GDS, the scan simulation and the level scripts take.
+# It stays the finished partition of run 28: the ECO's result of run 31 (LANE_BANK_DONE=$(LANE_BANK_ECO)) cleared
+# electrical and kept timing, but its route has no minimum-area patches, and sign-off's routing and drc checks fail on
+# it (record 021).
+LANE_BANK_DONE ?= $(LANE_BANK_OUT)
 
 # FINISHING
 $(LANE_BANK_OUT)/final.odb: $(LANE_BANK_OUT)/routed.odb

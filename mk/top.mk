@@ -1,10 +1,10 @@
 COWES_GEMV_CORES ?= 8
 COWES_GEMV_OUT ?= build/cowes_gemv
 LANE_BANK_VIEWS ?= $(COWES_GEMV_OUT)/abstract
-# The top's flow starts from views of the delivered partition, routed and extracted. (Up to run 29 it started from the
-# partition's clock tree database with placement parasitics, so that it need not wait for the partition's routing; the
-# routed partition's clock reaches its registers later than that estimate, and the top's tree was balanced to the
-# estimate.) Sign-off reads the same partition's views (make lane_bank-views).
+# The top's flow starts from views of the delivered partition, routed and extracted, the ones that sign-off reads
+# (make lane_bank-views). Up to run 29 it started from the partition's clock tree database with placement parasitics,
+# so that it need not wait for the partition's routing; the clock latency of the two views is the same (144.8 to
+# 182.5 ps rising at SS, record 021), and their data arcs differ by the routed wires.
 LANE_BANK_VIEW_ODB ?= $(LANE_BANK_DONE)/final.odb
 LANE_BANK_VIEW_PARASITICS ?= extracted
 COWES_GEMV_RTL ?= rtl/cowes_pkg.sv \

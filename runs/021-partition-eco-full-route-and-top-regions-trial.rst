@@ -43,12 +43,41 @@ make targets-lane_bank on the result (build/lane_bank/eco/final.odb): ``vt mix: 
 28%)``, ``pass: utilization 55.4%`` (planned 53%, bar 48% to 58%), pins on their edges, signal wires on M1 to M5,
 ``targets of lane_bank: PASS``.
 
-The chain now takes this partition (LANE_BANK_DONE in mk/flow.mk): the sign-off views (make lane_bank-views, one
-session a corner), the sign-off configuration's layout, the top's GDS and its abstract for the next top run, the scan
-shift simulation and the level scripts. signoff/lane_bank.toml holds it to run 28's finished database with a
-[frozen] section (ports, logic, placement, clock tree, pins and outline).
+``make scan-shift-lane_bank`` on it passed its four chains (1,641 or 1,642 flops each, as in run 28).
 
-PARTITION_SIGNOFF_RESULT
+Its whole sign-off (``signoff run signoff/lane_bank.toml -j 5 --record``, at commit da6ce3f with the layout set to
+build/lane_bank/eco/final and a [frozen] section holding it to run 28's finished database: ports, logic, placement,
+clock tree, pins and outline), 45 minutes:
+
+``SIGNOFF FAIL lane_bank (not signed off): 24 passed; failed: routing, drc, lvs, electrical``
+
+* electrical failed only on its pending row: ``nothing fails under the pending row lane_bank:electrical: remove the
+  row``. The 17 slew pins are gone; slack passes 36 of 36 items (setup +42.4 ps at SS, hold +10.1 ps, against +35.7
+  and +9.9 in run 28), frozen passes 6 of 6, and so do power (39.56 mW), ir, clocks, equiv, rtl, gatesim, mutants
+  and the rest.
+* routing failed in six rules that run 28 passes: ``Min_Area/M2: 16794``, ``Min_Area/M3: 998``, ``Min_Area/M4: 382``,
+  ``Corner_Spacing/M2: 326``, ``Corner_Spacing/M3: 2275``, ``Corner_Spacing/M4: 291``. drc failed in the GDS too:
+  ``V1.M2.EN.2: 9528 of 'enclosure of V1 by M2 on one side : 5nm'``, ``M3.S.6: 649`` and ``M2.S.6: 109`` corner
+  spacing, ``V1.S.3: 1``. A read of one named net (``act_data[0]``, whose M2 minimum area is the first listed) in
+  both databases shows the cause: in run 28's route its via stack at (23.373, 1.161) um carries a patch rectangle on
+  M2 and on M3, and the ECO's route has the same stack without them; run 28's final DEF has 57,861 such patch
+  rectangles, the ECO's none. The router reported 0 violations, so it did not count these as violations in the ECO's
+  session. The one difference in how the two routes were run that has been found: the flow's route runs with the
+  rows filled (flow/lane_bank/fill.tcl before detailed routing, 251,938 components) and the ECO's without fillers
+  (removed before the edits, placed after the route, 42,136 components); whether that is the cause was not tested.
+* lvs and drc also failed on ``gds/wires: 8 wires, vias or pins of the database are missing from the GDS``, at the
+  ends of eight paths where the router left a 3 nm stub with no extension (``VIA23 ( 2850 * ) ( 2853 * 0 ) ;``) and
+  KLayout's DEF reader, joining it to the path before it (``Joining path ... because of short-edged begin or end
+  segments``, nine times in the merge log, never in run 28's), ended the path 6 nm short. scripts/def_trim_stubs.py,
+  now in the ECO's recipe between the report and the GDS, takes such a stub out when it ends its path (8 here; the
+  ninth, followed by a via, stays); it stops on a file that is not a DEF (``is not a DEF with a NETS section``, tried
+  on a file of one word). With the trimmed GDS ``signoff run ... --only lvs`` in its own folder passed 7 of 7.
+
+So the ECO's result is not the delivered partition: LANE_BANK_DONE (mk/flow.mk) is run 28's finished partition
+again, the sign-off views and the top's abstract were written again from it, the [frozen] section is out of
+signoff/lane_bank.toml until an ECO result is judged, runs/signoff.csv keeps run 28's figures, and
+lane_bank:electrical stays open with the ECO's figures. Next: route the ECO with the rows filled as the flow's route
+is, or write the edited database as the flow's routing input and run its own detailed route stage.
 
 Top placement regions and repeaters (run 32, judged at global route)
 ---------------------------------------------------------------------

@@ -316,3 +316,23 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 675
      -
      - 020-top-signoff-whole-and-partition-eco.rst
+   * - 31
+     - lane_bank
+     - ECO on run 28's finished partition: 1 slew buffer, every net routed again (8 passes, 0 router violations), GDS; whole sign-off: SIGNOFF FAIL, electrical cleared, routing and drc fail on missing minimum-area patches; not delivered (record 021)
+     - +42.4
+     - 0
+     - +10.1
+     -
+     - 0 (router); 16,794 Min_Area M2 in sign-off
+     - 5,463 (cells, sign-off)
+     - 021-partition-eco-full-route-and-top-regions-trial.rst
+   * - 32
+     - cowes_gemv
+     - placement from run 29's floorplan with the crossbar's halves in band regions and repeaters on the test trees, clock tree, global route: cluster moved to the centre, 3,897 overflow; regions kept off (record 021)
+     - -642.0
+     - -66,117
+     - -344.4
+     - 3,897
+     -
+     - 136,167 (design area, flow report)
+     - 021-partition-eco-full-route-and-top-regions-trial.rst

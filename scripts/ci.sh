@@ -43,8 +43,8 @@ step lane_bank_floorplan_check make lane_bank-check
 signoff_step lane_bank_early signoff/lane_bank.toml --early build/lane_bank/placed.odb --out "$out/signoff_lane_bank_early"
 
 # TOP NETLIST
-# The top's synthesis reads the partition's timing views. The flow takes them from the delivered partition, hours of
-# routing away, so CI takes them from the partition's clock tree database with placement parasitics.
+# The top's synthesis reads the partition's timing views. The flow takes them from the delivered partition, routed
+# and finished hours later, so CI takes them from the partition's clock tree database with placement parasitics.
 step cowes_gemv_synth make cowes_gemv-synth LANE_BANK_VIEW_ODB=build/lane_bank/cts.odb LANE_BANK_VIEW_PARASITICS=placement
 signoff_step cowes_gemv_early signoff/cowes_gemv.toml --early build/cowes_gemv/synth.v --out "$out/signoff_cowes_gemv_early"
 
