@@ -61,10 +61,15 @@ clock tree, pins and outline), 45 minutes:
   spacing, ``V1.S.3: 1``. A read of one named net (``act_data[0]``, whose M2 minimum area is the first listed) in
   both databases shows the cause: in run 28's route its via stack at (23.373, 1.161) um carries a patch rectangle on
   M2 and on M3, and the ECO's route has the same stack without them; run 28's final DEF has 57,861 such patch
-  rectangles, the ECO's none. The router reported 0 violations, so it did not count these as violations in the ECO's
-  session. The one difference in how the two routes were run that has been found: the flow's route runs with the
-  rows filled (flow/lane_bank/fill.tcl before detailed routing, 251,938 components) and the ECO's without fillers
-  (removed before the edits, placed after the route, 42,136 components); whether that is the cause was not tested.
+  rectangles, the ECO's none, although its router reported 0 violations. The cause was found on ORFS's small gcd
+  design in ASAP7, routed by the stock flow to 6_1_fill in a scratch folder and counted by a decode of every wire:
+  507 patch rectangles after the stock detailed route; 507 again when the route was redone in one session from the
+  global route, with the incremental global route, or from the routed database with every wire taken off; 0 in the
+  output of flow/lane_bank/eco.tcl run on it. Counted step by step in one session: 507 after the route, after the
+  fillers and after global_connect, and 0 after ``extract_parasitics``, which the stage ran before ``write_db``. The
+  extractor rewrites the wires without their patch rectangles. The stage now writes its database before it
+  extracts, and on gcd its output then holds 523 patch rectangles. (The fillers, which the flow's route has in the
+  rows and the ECO's does not, were not the cause.)
 * lvs and drc also failed on ``gds/wires: 8 wires, vias or pins of the database are missing from the GDS``, at the
   ends of eight paths where the router left a 3 nm stub with no extension (``VIA23 ( 2850 * ) ( 2853 * 0 ) ;``) and
   KLayout's DEF reader, joining it to the path before it (``Joining path ... because of short-edged begin or end
@@ -76,8 +81,7 @@ clock tree, pins and outline), 45 minutes:
 So the ECO's result is not the delivered partition: LANE_BANK_DONE (mk/flow.mk) is run 28's finished partition
 again, the sign-off views and the top's abstract were written again from it, the [frozen] section is out of
 signoff/lane_bank.toml until an ECO result is judged, runs/signoff.csv keeps run 28's figures, and
-lane_bank:electrical stays open with the ECO's figures. Next: route the ECO with the rows filled as the flow's route
-is, or write the edited database as the flow's routing input and run its own detailed route stage.
+lane_bank:electrical stays open with the ECO's figures. Next: the ECO again with the corrected stage.
 
 Top placement regions and repeaters (run 32, judged at global route)
 ---------------------------------------------------------------------

@@ -183,7 +183,10 @@ while {[catch {detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_drc.rpt -drout
 filler_placement [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_state "after the edits, on extracted parasitics"
+# The database is written before extraction: extract_parasitics rewrites every wire and drops the router's patch
+# rectangles, the minimum-area fixes, which sign-off's routing and drc checks then miss (run 31: 16,794 Min_Area
+# markers on M2; on a small test block, 507 patches before extraction and 0 after, record 021).
 write_db $::env(ECO_OUT)
 write_sdc $::env(ECO_OUT_SDC)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_state "after the edits, on extracted parasitics"

@@ -10,7 +10,7 @@ The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 t
 
 Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have now been through the whole `signoff run` to its verdict (record 020).
 
-- The partition (run 28) routes its signals on M2 to M5 with no violation and is streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs now routes every net again (run 31, record 021): 0 router violations after 8 passes, and in its whole sign-off electrical, slack (+42.4 ps, +10.1 ps), frozen and 21 more checks pass, but routing and drc fail, since its route lacks the flow's minimum-area patches (16,794 Min_Area markers on M2), so the delivered partition stays run 28's.
+- The partition (run 28) routes its signals on M2 to M5 with no violation and is streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs now routes every net again (run 31, record 021): 0 router violations after 8 passes, and in its whole sign-off electrical, slack (+42.4 ps, +10.1 ps), frozen and 21 more checks pass, but routing and drc fail: the stage extracted parasitics before writing its database, which dropped the router's minimum-area patches (16,794 Min_Area markers on M2). The stage now writes first; until it has run again the delivered partition stays run 28's.
 - The top (run 29) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run ended `SIGNOFF FAIL cowes_gemv (not signed off): 20 passed; failed: power; open: routing, ir, drc, lvs, slack, clocks, electrical, levels` (power failed only on a stale pending row, removed; it reads 330.5 mW on the workload). Setup is -948.5 ps and hold -712.3 ps at SS, the routing check lists 9,028 violations (1,519 shorts), the GDS has 370 shorts, one of them between VDD and VSS, drc found 1,342 markers in 385 of the die's windows, VDD drops 32.4%, and port registers' clocks spread 405 ps from the mean: nearly all of it in the 12 um middle channel, where the arbitration cluster (19,855 cells, 3,165 um2) stretches along about 150 um and its own all-to-all wiring overflows the channel, and where three clock trunk segments detour.
 
 RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at abd492e repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commit df6d1f6, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The partition's ECO (run 31) and the top's placement trial (run 32) ran at commit da6ce3f and changed neither. runs/runs.rst lists every run.
@@ -50,7 +50,7 @@ Closed:
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
-- the partition's slew on one scan enable branch at FF (17 pins, worst 330.3 ps against 320): the ECO that buffers it (run 31) clears it, but its full route lacks the minimum-area patches of the flow's route and fails sign-off's routing and drc; the one difference found is that the flow routes with the rows filled and the ECO without fillers (not tested); and in its rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
+- the partition's slew on one scan enable branch at FF (17 pins, worst 330.3 ps against 320): the ECO that buffers it (run 31) clears it, but its database lost the router's minimum-area patches to an extraction before it was written, and fails sign-off's routing and drc; the stage is corrected and has to run again; and in its rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
 - the top's detailed route (9,567 violations after two passes in run 29; sign-off's routing check 9,028 with 1,519 shorts), the LVS shorts that it leaves (370, one between VDD and VSS), drc (1,342 markers in the 385 windows checked), IR drop (VDD 32.4%, VSS 3.03%, against 1.5%) and clock port skew (405 ps at SS against 58.8); the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
 - the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there; clock_trunk_6, 155 um between its pins, climbs to the north band and back in runs 29 and 32 alike, so the trunk needs tracks held for it before global route); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped
 - the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
@@ -75,7 +75,7 @@ The build needs the installed tools only: Yosys with read_slang, Verilator 5, Ic
 | `make model` | runs the Murphi models of the miss protocol |
 | `make lane_bank-place`, `make cowes_gemv-place` | each level through placement, one database per stage in build/ |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage on the finished database (its result of run 31 is not the delivered partition: its route lacks the minimum-area patches) |
+| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage on the finished database (its result of run 31 is not the delivered partition: it lost the router's minimum-area patches, which the corrected stage keeps) |
 | `make cowes_gemv-cts`, `make cowes_gemv-grt`, `make cowes_gemv-route`, `make cowes_gemv-final` | the top through its clock tree, global route (where a floorplan is judged), detailed route and GDS |
 | `make targets-lane_bank`, `make targets-cowes_gemv`, `make flat-timing` | the specification's targets that `signoff` does not measure |
 | `make scan-shift` | scan shift through every chain of both levels |
