@@ -83,6 +83,10 @@ again, the sign-off views and the top's abstract were written again from it, the
 signoff/lane_bank.toml until an ECO result is judged, runs/signoff.csv keeps run 28's figures, and
 lane_bank:electrical stays open with the ECO's figures. Next: the ECO again with the corrected stage.
 
+With the chain back on run 28's partition, ``signoff run signoff/lane_bank.toml -j 5 --record`` at commit fb08625
+gave ``SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`` (the 17 pins, worst 330.3 ps at FF),
+with the figures of runs/signoff.csv unchanged, in 46 minutes.
+
 Top placement regions and repeaters (run 32, judged at global route)
 ---------------------------------------------------------------------
 
@@ -157,6 +161,14 @@ version, which left the trees' leaf nets out, still had ``test_mode_tree_0_6_buf
 mode's leaves reach clock gates across the die). In run 32 the flow gave 30 and 31. It failed once on a bad input: the
 first version stopped with ``repeaters: net scan_en has no driving cell`` on a tree whose root is the port's own net,
 which is now started from the port's pin. The slew of the routed trees is for the next top run to show.
+
+CI
+--
+
+``.ci/run`` from a fresh clone with an empty HOME: at commit abd492e ``ci: 12 passed, 0 failed`` in 29.5 minutes
+(02:20 to 02:50, beside the ECO's sign-off), and at commit fb08625 ``ci: 12 passed, 0 failed`` in 38 minutes
+(03:09 to 03:47, beside run 28's sign-off and the second ECO on 12 threads). CI's top synthesis now names the
+partition's clock tree views on its command line, since the flow's own now come from the finished partition.
 
 Not done
 --------

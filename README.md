@@ -13,7 +13,7 @@ Not signed off. Both levels were rebuilt from the repository alone in runs 28 an
 - The partition (run 28) routes its signals on M2 to M5 with no violation and is streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs now routes every net again (run 31, record 021): 0 router violations after 8 passes, and in its whole sign-off electrical, slack (+42.4 ps, +10.1 ps), frozen and 21 more checks pass, but routing and drc fail: the stage extracted parasitics before writing its database, which dropped the router's minimum-area patches (16,794 Min_Area markers on M2). The stage now writes first; until it has run again the delivered partition stays run 28's.
 - The top (run 29) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run ended `SIGNOFF FAIL cowes_gemv (not signed off): 20 passed; failed: power; open: routing, ir, drc, lvs, slack, clocks, electrical, levels` (power failed only on a stale pending row, removed; it reads 330.5 mW on the workload). Setup is -948.5 ps and hold -712.3 ps at SS, the routing check lists 9,028 violations (1,519 shorts), the GDS has 370 shorts, one of them between VDD and VSS, drc found 1,342 markers in 385 of the die's windows, VDD drops 32.4%, and port registers' clocks spread 405 ps from the mean: nearly all of it in the 12 um middle channel, where the arbitration cluster (19,855 cells, 3,165 um2) stretches along about 150 um and its own all-to-all wiring overflows the channel, and where three clock trunk segments detour.
 
-RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at abd492e repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commit df6d1f6, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The partition's ECO (run 31) and the top's placement trial (run 32) ran at commit da6ce3f and changed neither. runs/runs.rst lists every run.
+RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at fb08625 repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The partition's ECO (run 31) and the top's placement trial (run 32) ran at commit da6ce3f and changed neither. runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Closed:
 - the partition abstract that the top's flow reads is the signed-off one: the LEF written from the clock tree database of run 28 and the routed partition's are identical (obstructions on M1 to M5 over the whole die)
 - the top's scan enable and test mode nets have buffer trees (584 and 8 buffers), and since run 32 the flow puts repeaters on their long nets, which leave no tree pin over the slew limit on placement parasitics (not yet in a routed top)
 - the top's global route completes, with 586 units of overflow in run 29 (1,051 in run 26)
-- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit abd492e in 29.5 minutes beside the partition's sign-off (and at ec20b54 in 30 minutes)
+- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit fb08625 in 38 minutes beside the partition's sign-off and ECO (at abd492e in 29.5 minutes)
 - the whole `signoff run` at both levels to its verdict (record 020), every miss listed with its figure in signoff/pending; at the top power, sdc, constrained, exceptions, rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
 
