@@ -146,6 +146,8 @@ north band at y 285 to 291 um, run along the band and come down again, 733 um of
 (``ndr NULL``). The middle channel's horizontal tracks are taken by the cluster's nets before the trunk gets any, so
 the trunk's own tracks must be held for it before global route (pre-routed segments or a routing blockage that only
 the trunk may use); that is the next step for the top's clock, in both floorplans.
+The global router of this OpenROAD has set_nets_to_route, which routes named nets alone; routing the trunk's nets
+first and keeping their routes while the rest is routed is the first thing to try, not yet tried.
 
 Repeaters on the scan enable and test mode trees
 -----------------------------------------------
