@@ -131,11 +131,9 @@ $(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl sc
 lane_bank-eco: $(LANE_BANK_ECO)/final.odb
 
 # DELIVERED PARTITION
-# The partition that the sign-off views, the top's abstract and GDS, the scan simulation and the level scripts take.
-# It stays the finished partition of run 28: the ECO's result of run 31 (LANE_BANK_DONE=$(LANE_BANK_ECO)) cleared
-# electrical and kept timing, but its database lost the router's minimum-area patches to an extraction before it was
-# written, and sign-off's routing and drc checks fail on it (record 021).
-LANE_BANK_DONE ?= $(LANE_BANK_OUT)
+# The partition that the sign-off views, the top's abstract and GDS, the scan simulation and the level scripts take:
+# the ECO's result (run 33, record 021). LANE_BANK_DONE=$(LANE_BANK_OUT) takes the finished partition before it.
+LANE_BANK_DONE ?= $(LANE_BANK_ECO)
 
 # FINISHING
 $(LANE_BANK_OUT)/final.odb: $(LANE_BANK_OUT)/routed.odb

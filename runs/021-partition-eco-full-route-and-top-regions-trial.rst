@@ -83,7 +83,34 @@ again, the sign-off views and the top's abstract were written again from it, the
 signoff/lane_bank.toml until an ECO result is judged, runs/signoff.csv keeps run 28's figures, and
 lane_bank:electrical stays open with the ECO's figures. Next: the ECO again with the corrected stage.
 
-With the chain back on run 28's partition, ``signoff run signoff/lane_bank.toml -j 5 --record`` at commit fb08625
+The ECO again with the corrected stage (run 33, ``make lane_bank-eco LANE_BANK_CORES=12``)
+-------------------------------------------------------------------------------------------
+
+At commit 9628720, on 12 threads (8 in run 31), started at 03:28 beside run 28's sign-off and CI. The edits and
+every pass count were run 31's: 11,842, 1,542, 883, 67, 19, 10, 10 and 0 violations after passes 0 to 7, the route
+taking 1 h 46 min 57 s. ``worst slack max 24.8`` and ``worst slack min 9.9`` ps after it, no slew pin. Written before
+extraction, the database keeps the patches (``act_data[0]``'s via stack at (23.373, 1.161) um has its M2 and M3
+patch rectangles, as in run 28), the DEF has no 3 nm stub ends (``def_trim_stubs: 0 stubs taken out``) and the GDS
+merge no joined path. make targets-lane_bank passes as for run 31 (utilization 55.4%, SLVT 0.5%), and
+make scan-shift-lane_bank passes its four chains on it.
+
+The chain takes it again (LANE_BANK_DONE = $(LANE_BANK_ECO)), with the [frozen] section back in
+signoff/lane_bank.toml, the sign-off views and the top's abstract written from it.
+
+A whole sign-off started at 05:27 (``-j 8 --record``) had passed structure, bench, coverage, grid, crossings, frozen
+(6 of 6), parasitics, equiv, slack (36 of 36) and corners, and failed electrical only on its pending row (``nothing
+fails under the pending row lane_bank:electrical: remove the row``), when it was stopped at 05:32 so that the row
+could go first. The whole run was started again at 05:33 without the row.
+
+The whole run, at the commit that follows this record's first version with the layout set to build/lane_bank/eco/final,
+32 minutes on 8 jobs: ``SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults,
+record``. Among its items: electrical 13 of 13 (no slew pin over the limit), slack 36 of 36 (setup +42.4 ps at SS,
+hold +10.1 ps), routing 6 of 6, lvs 7 of 7, drc, frozen 6 of 6, ir ``drop/VDD: 1.1321 % (at most 1.5)`` and
+``drop/VSS: 1.152 %``, power 39.56 mW on the workload; runs/signoff.csv holds its figures. The partition is signed
+off. The top's own figures are still run 29's, built on run 28's partition, whose abstract has the same pins and
+clock latency; the next top run takes run 33's views and GDS.
+
+Before that, with the chain back on run 28's partition, ``signoff run signoff/lane_bank.toml -j 5 --record`` at commit fb08625
 gave ``SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`` (the 17 pins, worst 330.3 ps at FF),
 with the figures of runs/signoff.csv unchanged, in 46 minutes.
 

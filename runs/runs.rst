@@ -336,3 +336,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      -
      - 136,167 (design area, flow report)
      - 021-partition-eco-full-route-and-top-regions-trial.rst
+   * - 33
+     - lane_bank
+     - ECO of run 31 again with the stage writing its database before extraction, 12 threads: 0 violations, patches kept, GDS; whole sign-off SIGNOFF PASS, 28 passed (record 021); the delivered partition
+     - +42.4
+     - 0
+     - +10.1
+     -
+     - 0
+     - 5,463 (cells, sign-off)
+     - 021-partition-eco-full-route-and-top-regions-trial.rst

@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 views = "build/lane_bank/views"
-partition = "build/lane_bank/final"
+partition = "build/lane_bank/eco/final"
 layout = "build/cowes_gemv/final"
 
 [files]

@@ -113,5 +113,5 @@ export PRE_DETAIL_ROUTE_TCL = $(HERE)/fill.tcl
 
 # FINISHING
 # The partitions' layout comes from the routed partition's GDS, merged by name.
-LANE_BANK_GDS ?= $(ROOT)/build/lane_bank/final.gds
+LANE_BANK_GDS ?= $(ROOT)/build/lane_bank/eco/final.gds
 export ADDITIONAL_GDS = $(LANE_BANK_GDS)

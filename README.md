@@ -8,34 +8,35 @@ The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 t
 
 ## Status
 
-Not signed off. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have now been through the whole `signoff run` to its verdict (record 020).
+The partition `lane_bank` is signed off: its ECO of run 33 gives `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` (record 021). The top is not. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have been through the whole `signoff run` to its verdict (records 020 and 021).
 
-- The partition (run 28) routes its signals on M2 to M5 with no violation and is streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs now routes every net again (run 31, record 021): 0 router violations after 8 passes, and in its whole sign-off electrical, slack (+42.4 ps, +10.1 ps), frozen and 21 more checks pass, but routing and drc fail: the stage extracted parasitics before writing its database, which dropped the router's minimum-area patches (16,794 Min_Area markers on M2). The stage now writes first; until it has run again the delivered partition stays run 28's.
+- The partition is run 28's finished partition with one ECO buffer on a scan enable branch, every net routed again (run 33): 0 violations on M2 to M5, streamed to GDS, and signed off whole at commit SIGNOFF_COMMIT with [frozen] holding it to run 28's placement, clock tree, ports and logic. Setup +42.4 ps at SS and hold +10.1 ps, 39.56 mW on the workload. Run 28 itself routed with no violation and was streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs routes every net again: its first result (run 31) lost the router's minimum-area patches to an extraction before the database was written (16,794 Min_Area markers on M2 in sign-off); the stage now writes first, and its second result (run 33) passes every check.
 - The top (run 29) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run ended `SIGNOFF FAIL cowes_gemv (not signed off): 20 passed; failed: power; open: routing, ir, drc, lvs, slack, clocks, electrical, levels` (power failed only on a stale pending row, removed; it reads 330.5 mW on the workload). Setup is -948.5 ps and hold -712.3 ps at SS, the routing check lists 9,028 violations (1,519 shorts), the GDS has 370 shorts, one of them between VDD and VSS, drc found 1,342 markers in 385 of the die's windows, VDD drops 32.4%, and port registers' clocks spread 405 ps from the mean: nearly all of it in the 12 um middle channel, where the arbitration cluster (19,855 cells, 3,165 um2) stretches along about 150 um and its own all-to-all wiring overflows the channel, and where three clock trunk segments detour.
 
-RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at fb08625 repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The partition's ECO (run 31) and the top's placement trial (run 32) ran at commit da6ce3f and changed neither. runs/runs.rst lists every run.
+RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at fb08625 repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The delivered partition's figures are run 33's (the ECO at commit 9628720, its whole sign-off at commit SIGNOFF_COMMIT, runs/signoff.csv); run 28's are those of the partition before the ECO. The top's placement trial (run 32) ran at commit da6ce3f and changed none of the top's figures, which remain run 29's, built on run 28's partition. runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +35.7 ps in sign-off; cowes_gemv -948.5 ps routed and extracted (make flat-timing and the flow's report agree), -869.3 ps at global route, where three trunk segments in the congested middle channel detour and take 220 to 300 ps each | 28, 29 |
-| hold at FF | no violation | lane_bank +9.9 ps in sign-off; cowes_gemv -668.9 ps routed (make flat-timing), -76.9 ps after its capped hold repair on placement parasitics | 28, 29 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +42.4 ps in sign-off (run 33; +35.7 ps before the ECO, run 28); cowes_gemv -948.5 ps routed and extracted (make flat-timing and the flow's report agree), -869.3 ps at global route, where three trunk segments in the congested middle channel detour and take 220 to 300 ps each | 33, 29 |
+| hold at FF | no violation | lane_bank +10.1 ps in sign-off (run 33); cowes_gemv -668.9 ps routed (make flat-timing), -76.9 ps after its capped hold repair on placement parasitics | 28, 29 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
-| SLVT share | at most 28% per level | lane_bank 0.5% routed; cowes_gemv 22.3% after its clock tree | 28, 29 |
-| partition utilization | 53% | 55.4% routed, SRAMs counted (bar 48% to 58%) | 28 |
+| SLVT share | at most 28% per level | lane_bank 0.5% routed (runs 28 and 33); cowes_gemv 22.3% after its clock tree | 28, 29 |
+| partition utilization | 53% | 55.4% routed, SRAMs counted (bar 48% to 58%) | 28, 33 |
 | outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 15 |
 | channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 15 |
 | pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 28, 15 |
 | clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS; routed top with its partitions 1,379.5 ps and 842.2 ps at SS, behind the detoured trunk segments (make flat-timing) | 28, 29 |
 | partition clock budget (plan) | 190 ps and 25 ps | 241.7 ps mean arrival at the port registers in sign-off, 40.7 ps of skew flat | 28 |
-| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% in sign-off; routed top VDD 32.4% (at a cluster clock buffer, most likely through its routed VDD-VSS short) and VSS 3.03% | 28, 29 |
-| power on the workload | | lane_bank 39.6 mW at TT; cowes_gemv 330.5 mW with its eight partitions (about 14 mW in the top's own cells) | 28, 29 |
+| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% (VSS; VDD 1.13%) in sign-off (run 33); routed top VDD 32.4% (at a cluster clock buffer, most likely through its routed VDD-VSS short) and VSS 3.03% | 28, 29 |
+| power on the workload | | lane_bank 39.6 mW at TT (runs 28 and 33); cowes_gemv 330.5 mW with its eight partitions (about 14 mW in the top's own cells) | 28, 29 |
 | layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 28 |
 | cells (estimates) | 26,000 and 18,000 | 33,200 and 47,318 at synthesis, the corrected planned sizes | 28, 29 |
 
 ## Closed and open
 
 Closed:
+- the partition `lane_bank`: `SIGNOFF PASS lane_bank: 28 passed` on the ECO's result of run 33 (record 021), every check of the whole run passing, with [frozen] holding it to the finished partition of run 28
 - the specification, the interface, the integration notes and the design review table
 - the Murphi models of the miss protocol (`make model`)
 - the full RTL at `COLUMNS` = 4, with the grant loop closed in one cycle from registered row equalities, cycle-exact against the previous cluster (scripts/grant_equivalence.sh)
@@ -50,7 +51,7 @@ Closed:
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
-- the partition's slew on one scan enable branch at FF (17 pins, worst 330.3 ps against 320): the ECO that buffers it (run 31) clears it, but its database lost the router's minimum-area patches to an extraction before it was written, and fails sign-off's routing and drc; the stage is corrected and has to run again; and in its rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
+- in the partition's rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
 - the top's detailed route (9,567 violations after two passes in run 29; sign-off's routing check 9,028 with 1,519 shorts), the LVS shorts that it leaves (370, one between VDD and VSS), drc (1,342 markers in the 385 windows checked), IR drop (VDD 32.4%, VSS 3.03%, against 1.5%) and clock port skew (405 ps at SS against 58.8); the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
 - the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there; clock_trunk_6, 155 um between its pins, climbs to the north band and back in runs 29 and 32 alike, so the trunk needs tracks held for it before global route); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped
 - the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
@@ -75,7 +76,7 @@ The build needs the installed tools only: Yosys with read_slang, Verilator 5, Ic
 | `make model` | runs the Murphi models of the miss protocol |
 | `make lane_bank-place`, `make cowes_gemv-place` | each level through placement, one database per stage in build/ |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage on the finished database (its result of run 31 is not the delivered partition: it lost the router's minimum-area patches, which the corrected stage keeps) |
+| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage on the finished database, whose result (run 33) is the delivered partition |
 | `make cowes_gemv-cts`, `make cowes_gemv-grt`, `make cowes_gemv-route`, `make cowes_gemv-final` | the top through its clock tree, global route (where a floorplan is judged), detailed route and GDS |
 | `make targets-lane_bank`, `make targets-cowes_gemv`, `make flat-timing` | the specification's targets that `signoff` does not measure |
 | `make scan-shift` | scan shift through every chain of both levels |
