@@ -196,8 +196,10 @@ CI
 
 ``.ci/run`` from a fresh clone with an empty HOME: at commit abd492e ``ci: 12 passed, 0 failed`` in 29.5 minutes
 (02:20 to 02:50, beside the ECO's sign-off), and at commit fb08625 ``ci: 12 passed, 0 failed`` in 38 minutes
-(03:09 to 03:47, beside run 28's sign-off and the second ECO on 12 threads). CI's top synthesis now names the
-partition's clock tree views on its command line, since the flow's own now come from the finished partition.
+(03:09 to 03:47, beside run 28's sign-off and the second ECO on 12 threads). At commit cbede5a, with run 33's
+partition delivered and the [frozen] section in signoff/lane_bank.toml, ``ci: 12 passed, 0 failed`` in 26 minutes
+(06:05 to 06:31). CI's top synthesis now names the partition's clock tree views on its command line, since the
+flow's own now come from the finished partition.
 
 Not done
 --------
