@@ -113,7 +113,7 @@ cowes_gemv-cts: $(COWES_GEMV_OUT)/cts.odb
 # ROUTING
 # Global routing stops on overflow, before detailed routing starts.
 $(COWES_GEMV_OUT)/route.hash: $(COWES_GEMV_OUT)/cts.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/trunk_route.tcl flow/cowes_gemv/fill.tcl flow/cowes_gemv/grt_pre.tcl,/^# ROUTING/$(COMMA)$$p)
+	$(call cowes_gemv_stamp,flow/cowes_gemv/trunk_route.tcl flow/cowes_gemv/fill.tcl flow/cowes_gemv/grt_pre.tcl flow/cowes_gemv/grt_post.tcl,/^# ROUTING/$(COMMA)$$p)
 
 # The designed clock trunk is routed in detail on its own first, so that it holds its tracks in the middle channel
 # (flow/cowes_gemv/trunk_route.tcl); the flow's global route then starts from that database in place of the tree's.

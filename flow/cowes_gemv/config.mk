@@ -104,6 +104,7 @@ export IO_PLACER_V = M5
 # The stock repair after global routing also repairs hold without a cap, which stalls here as it did after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HERE)/grt_post.tcl
 # The kit's LEF has no antenna rules, so antenna repair has nothing to do; after a global route that kept overflow, its
 # pass left no routes behind, and the stage stopped on the next parasitic estimate (EST-0005, runs 23 and 24).
 export SKIP_ANTENNA_REPAIR = 1

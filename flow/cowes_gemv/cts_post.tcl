@@ -176,6 +176,140 @@ proc delay_before {input count} {
   }
 }
 
+# FEED REPEATERS
+# A feed moved to an earlier trunk net stands beside that net's driver, up to 415 um from its tap (run 36 trial: the
+# feed of clock_gate_tap_4_1 beside clock_trunk_1 in the south band, its tap in the north band). Unbuffered, that wire
+# took 294 ps at FF, about what it takes at SS, while the cells around it speed up by half, so the branch came late at
+# FF only: hold misses of up to -124 ps at its registers after hold repair. The feed therefore drives a chain of trunk
+# buffers, one every CLOCK_TRUNK_SPACING, along the bands and channels, whose delay follows the corners as the rest of
+# the tree does. The partitions take no cell, so each chain runs along a band or the middle channel (horizontal) and a
+# vertical channel or the west band (vertical).
+set ::feed_count 0
+set ::partition_boxes {}
+foreach inst [$block getInsts] {
+  if {![string match u_part* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set ::row_spans [lsort -real -index 0 -unique [lmap box $::partition_boxes { list [lindex $box 1] [lindex $box 3] }]]
+set ::column_spans [lsort -real -index 0 -unique [lmap box $::partition_boxes { list [lindex $box 0] [lindex $box 2] }]]
+if {[llength $::row_spans] != 2 || [llength $::column_spans] != 4} { error "cts: partitions not in two rows of four" }
+# Horizontal lanes: the south band, the middle channel and the north band; vertical ones: the west band and the three
+# channels between the columns.
+set die [$block getDieArea]
+set ::vertical_lanes [list [expr {[lindex $::column_spans 0 0] / 2}]]
+foreach left [lrange $::column_spans 0 end-1] right [lrange $::column_spans 1 end] {
+  lappend ::vertical_lanes [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+set ::horizontal_lanes [list [expr {[lindex $::row_spans 0 0] / 2}] \
+  [expr {([lindex $::row_spans 0 1] + [lindex $::row_spans 1 0]) / 2}] \
+  [expr {([lindex $::row_spans 1 1] + [microns [$die yMax]]) / 2}]]
+
+# Whether a horizontal line at y (a vertical one at x) runs clear of the partitions.
+proc clear_y {y} {
+  foreach span $::row_spans { if {$y > [lindex $span 0] && $y < [lindex $span 1]} { return 0 } }
+  return 1
+}
+proc clear_x {x} {
+  foreach span $::column_spans { if {$x > [lindex $span 0] && $x < [lindex $span 1]} { return 0 } }
+  return 1
+}
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values { if {abs($value - $target) < abs($best - $target)} { set best $value } }
+  return $best
+}
+
+# Corner points of a path from x0 y0 to x1 y1 that stays off the partitions.
+proc clear_path {x0 y0 x1 y1} {
+  set h0 [clear_y $y0]
+  set h1 [clear_y $y1]
+  set v0 [clear_x $x0]
+  set v1 [clear_x $x1]
+  if {$h0 && $h1} {
+    if {[nearest $::horizontal_lanes $y0] == [nearest $::horizontal_lanes $y1]} {
+      return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    }
+    set best ""
+    foreach lane $::vertical_lanes {
+      set length [expr {abs($x0 - $lane) + abs($lane - $x1)}]
+      if {$best eq "" || $length < $best} { set best $length; set lane_x $lane }
+    }
+    return [list [list $x0 $y0] [list $lane_x $y0] [list $lane_x $y1] [list $x1 $y1]]
+  }
+  if {$v0 && $h1} { return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]] }
+  if {$h0 && $v1} { return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] }
+  if {$v0 && $v1} {
+    set lane_y [nearest $::horizontal_lanes [expr {($y0 + $y1) / 2}]]
+    return [list [list $x0 $y0] [list $x0 $lane_y] [list $x1 $lane_y] [list $x1 $y1]]
+  }
+  error "cts: no clear path from $x0 $y0 to $x1 $y1"
+}
+
+# Repeaters on the net of a feed buffer up to the cell whose input it drives, one every CLOCK_TRUNK_SPACING along a
+# clear path. Each repeater's net takes the trunk's rule.
+proc feed_repeaters {feed consumer} {
+  set block [ord::get_db_block]
+  lassign [$feed getLocation] x0 y0
+  lassign [$consumer getLocation] x1 y1
+  set points [clear_path [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set stages [expr {int(ceil($length / $::env(CLOCK_TRUNK_SPACING) - 1e-6))}]
+  set input [$consumer findITerm A]
+  set net [[$feed findITerm Y] getNet]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set remaining [expr {$stage * $length / $stages}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from xa ya
+      lassign $to xb yb
+      set span [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      if {$remaining <= $span + 1e-6} {
+        set fraction [expr {$span > 0 ? $remaining / $span : 1.0}]
+        set x [expr {$xa + $fraction * ($xb - $xa)}]
+        set y [expr {$ya + $fraction * ($yb - $ya)}]
+        break
+      }
+      set remaining [expr {$remaining - $span}]
+    }
+    set repeater [odb::dbInst_create $block $::trunk_master clock_feed_${::feed_count}_buffer]
+    set out [odb::dbNet_create $block clock_feed_$::feed_count]
+    incr ::feed_count
+    $out setSigType CLOCK
+    $input disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    $input connect $out
+    $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $repeater setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$out getName]
+    set net $out
+  }
+  return [expr {$stages - 1}]
+}
+
+# Takes a feed's repeaters off again, before the feed moves once more. consumer is the cell that the chain drives.
+proc remove_feed_repeaters {feed consumer} {
+  set input [$consumer findITerm A]
+  set repeaters {}
+  set driver [driver_of [$input getNet]]
+  while {$driver ne $feed} {
+    if {![string match clock_feed_* [$driver getName]]} { error "cts: [$driver getName] between a feed and its tap" }
+    lappend repeaters $driver
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {[llength $repeaters] == 0} return
+  $input disconnect
+  $input connect [[$feed findITerm Y] getNet]
+  foreach repeater $repeaters {
+    set out [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out
+  }
+}
+
 set rounds 6
 for {set round 0} {$round < $rounds} {incr round} {
   set target [register_target]
@@ -213,8 +347,14 @@ for {set round 0} {$round < $rounds} {incr round} {
     if {$round == $rounds - 1 || [dict exists $balanced $tap]} continue
     set tap_buffer [driver_of [$block findNet $tap]]
     if {$buffers < 0} {
+      # The first cell below the feed's chain: the tap buffer, or the first of its delay buffers.
+      set consumer $tap_buffer
       set feed [driver_of [[$tap_buffer findITerm A] getNet]]
-      while {[string match clock_delay_* [$feed getName]]} { set feed [driver_of [[$feed findITerm A] getNet]] }
+      while {[string match clock_delay_* [$feed getName]]} {
+        set consumer $feed
+        set feed [driver_of [[$feed findITerm A] getNet]]
+      }
+      while {[string match clock_feed_* [$feed getName]]} { set feed [driver_of [[$feed findITerm A] getNet]] }
       set source [[$feed findITerm A] getNet]
       set candidates [trunk_above $source]
       set wanted [expr {[lindex $candidates 0 1] - ($mean - $target)}]
@@ -223,10 +363,13 @@ for {set round 0} {$round < $rounds} {incr round} {
         if {abs([lindex $candidate 1] - $wanted) < abs([lindex $best 1] - $wanted)} { set best $candidate }
       }
       if {[lindex $best 0] ne $source} {
+        remove_feed_repeaters $feed $consumer
         [$feed findITerm A] disconnect
         [$feed findITerm A] connect [lindex $best 0]
         $feed setLocation {*}[[driver_of [lindex $best 0]] getLocation]
-        puts [format "cts: %s fed from %s at %.1f ps" $tap [[lindex $best 0] getName] [lindex $best 1]]
+        set repeaters [feed_repeaters $feed $consumer]
+        puts [format "cts: %s fed from %s at %.1f ps, %d repeaters" $tap [[lindex $best 0] getName] [lindex $best 1] \
+          $repeaters]
         incr moved
       }
       continue
@@ -248,7 +391,9 @@ for {set round 0} {$round < $rounds} {incr round} {
   set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
   puts [format "cts: a delay buffer adds %.1f ps" $step]
 }
-puts "cts: $::delay_count delay buffers"
+set repeaters 0
+foreach inst [$block getInsts] { if {[string match clock_feed_* [$inst getName]]} { incr repeaters } }
+puts "cts: $::delay_count delay buffers, $repeaters feed repeaters ($::feed_count placed, the rest taken off again)"
 global_connect
 detailed_placement
 
