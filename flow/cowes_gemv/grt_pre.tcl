@@ -28,17 +28,11 @@ proc in_window {net window} {
   return 0
 }
 set released 0
-set wired 0
 set trunk_released 0
 set kept 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL"} continue
-  # A net routed in detail ahead of this stage (flow/cowes_gemv/trunk_route.tcl) keeps its wires and its rule.
-  if {[$net getWire] ne "NULL" && [$rule getName] ne "clock_trunk"} {
-    incr wired
-    continue
-  }
   if {[$rule getName] eq "clock_trunk"} {
     if {[$net getWire] ne "NULL" || ![in_window $net $window]} {
       incr kept
@@ -49,7 +43,7 @@ foreach net [$block getNets] {
   $net setNonDefaultRule NULL
   incr released
 }
-puts "grt: $kept trunk nets keep the clock_trunk rule and $wired routed tree nets their own; $trunk_released trunk nets in the window and [expr {$released - $trunk_released}] tree nets lose their rule"
+puts "grt: $kept trunk nets keep the clock_trunk rule; $trunk_released trunk nets in the window and [expr {$released - $trunk_released}] tree nets lose their rule"
 if {$kept == 0} { error "grt: no net keeps the clock_trunk rule" }
 
 # INCREMENTAL PASSES

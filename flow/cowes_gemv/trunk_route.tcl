@@ -21,23 +21,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set names {}
-set trunk_names {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
-  if {!$trunk && [$net getSigType] ne "CLOCK"} continue
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
   if {[$net getWire] ne "NULL"} { error "trunk: [$net getName] is routed already" }
   lappend names [$net getName]
-  if {$trunk} { lappend trunk_names [$net getName] }
 }
-if {[llength $trunk_names] == 0} { error "trunk: no net has the clock_trunk rule" }
-puts "trunk: [llength $trunk_names] nets with the clock_trunk rule"
-# CLOCK TREE NETS
-# The tree's own nets below the taps and the clock gates are routed here too, ahead of the signals. Routed with the
-# rest, the leaf nets of the arbitration cluster's gated branches detoured in the congested middle channel at global
-# route: clkbuf_2_2_0 of g_queue[3]'s clock gate drove 98.6 fF, with 234.6 ps of wire delay and a 701 ps slew at the
-# farthest register, -415.5 ps of hold at SS (run 36 trial on the clock tree of the partition's placed views).
-puts "trunk: [llength $names] clock nets routed ahead of the signals, the trunk's among them"
+if {[llength $names] == 0} { error "trunk: no net has the clock_trunk rule" }
+puts "trunk: [llength $names] nets with the clock_trunk rule"
 
 # The same layers and derating as the global route of the other nets (flow/cowes_gemv/grt_pre.tcl).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -63,8 +54,8 @@ foreach name $names {
   incr routed
 }
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $trunk_names [$net getName]] < 0} {
-    error "trunk: [$net getName] is not a clock net but has wires"
+  if {[$net getWire] ne "NULL" && [lsearch -exact $names [$net getName]] < 0} {
+    error "trunk: [$net getName] is not a trunk net but has wires"
   }
 }
 if {[llength $missing]} { error "trunk: [llength $missing] trunk nets without wires: [lrange $missing 0 9]" }
@@ -74,5 +65,5 @@ puts "trunk: the trunk's own route leaves $violations violations, report in trun
 
 puts "trunk: $routed nets routed"
 # Wire length of each trunk net, from its routed wires.
-report_wire_length -net $trunk_names -detailed_route
+report_wire_length -net $names -detailed_route
 write_db $::env(TRUNK_OUT)
