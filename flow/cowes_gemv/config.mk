@@ -104,7 +104,14 @@ export IO_PLACER_V = M5
 # The stock repair after global routing also repairs hold without a cap, which stalls here as it did after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/grt_pre.tcl
+# A setup-only repair on the global route's parasitics (flow/cowes_gemv/grt_post.tcl) took TNS from -29,903 to
+# -15,428 ps on run 36's global route, but in run 39 the router's incremental pass inside the repair stopped the stage
+# after 110 moves with GRT-0228 (an edge usage of 65,533 against a limit of 3,300, right after the repair had removed
+# two buffers). It stays off until that is understood: GRT_SETUP_REPAIR = 1 turns it on.
+GRT_SETUP_REPAIR ?= 0
+ifeq ($(GRT_SETUP_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(HERE)/grt_post.tcl
+endif
 # The kit's LEF has no antenna rules, so antenna repair has nothing to do; after a global route that kept overflow, its
 # pass left no routes behind, and the stage stopped on the next parasitic estimate (EST-0005, runs 23 and 24).
 export SKIP_ANTENNA_REPAIR = 1
