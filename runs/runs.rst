@@ -376,3 +376,43 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 7,174 (router)
      - 135,364 (design area after the clock tree)
      - 022-rebuild-and-trunk-route.rst
+   * - 36
+     - cowes_gemv
+     - trial on the partition's clock tree views (placement parasitics), the top as at commit 0650c7a: clock tree and global route, paths read (record 023)
+     - -366.4 (global route)
+     - -36,392
+     - -415.5
+     - 834
+     -
+     -
+     - 023-top-clock-feeds-and-global-route-repair.rst
+   * - 37
+     - cowes_gemv
+     - trial: run 36's placement, clock tree with repeaters on moved feeds: registers -44.3 ps setup, hold 626 endpoints at -83.4 ps (run 36: 2,609 at -124.5 ps); global route stopped (record 023)
+     - -101.8 (clock tree)
+     - -2,109
+     - -83.4
+     -
+     -
+     -
+     - 023-top-clock-feeds-and-global-route-repair.rst
+   * - 38
+     - cowes_gemv
+     - trial: all 1,991 clock nets of run 37's tree routed first; stopped in the second pass (1,555 violations after the first, 26 min on 4 threads); change taken out (record 023)
+     -
+     -
+     -
+     -
+     - 1,555 (clock nets alone, first pass)
+     -
+     - 023-top-clock-feeds-and-global-route-repair.rst
+   * - 39
+     - lane_bank
+     - rebuilt from an empty build folder on a new machine, through the ECO: same route trajectory and slack as runs 28, 31, 33 and 35 (record 023); sign-off not run again
+     - +24.8 (flow)
+     -
+     - +9.9 (flow)
+     -
+     - 0
+     -
+     - 023-top-clock-feeds-and-global-route-repair.rst
