@@ -93,16 +93,25 @@ commit 2262708) and the global route ran again without it. The trunk stage was n
 unchanged, but the route section's hash, which it shares with the global route, had changed, so its database was
 touched to stand.
 
-The global route without the repair, the detailed route and the finish were started at commit 2262708; their figures are not in this record yet.
+Global route without the repair (commit 2262708, 11 threads, 22 min): overflow 807 (M6 481, M4 177, M2 147, M5 2),
+``trunk wires: 53 of 53 clock_trunk nets have routed wires``, and the stage's report reads ``wns max -265.79``, ``tns
+max -13425.84``, hold -433.40 ps on its first min path, and 601.24 ps of setup skew for core_clk (run 35: -379.1 ps,
+TNS -26,966 ps, hold -504.5 ps, overflow 827, 666.1 ps).
+
+Detailed route: ``Number of violations = 38159`` after the first pass (run 35: 38,093), which took about 50 minutes
+with CI running beside it; the second pass had reached 10% after 7.5 minutes at 22:53, too slow to end, and the top to
+be finished, read and signed off before this session closed. Run 39's top therefore has no routed database, GDS,
+sign-off, flat timing or target figures; the top's sign-off figures stay run 29's.
 
 The olive area of runs/cowes_gemv_run35.png
 -------------------------------------------
 
 Record 022 said that run 29's picture (runs/cowes_gemv_final.png) does not show it; looked at again, it does, over
-the same four middle partitions. Which layer it is has not been looked into yet.
+the same four middle partitions. Which layer it is has not been looked into yet; run 39 made no top GDS to look at.
 
 CI
 --
 
-``.ci/run`` from a fresh clone of commit fd85120 with an empty HOME, LANE_BANK_CORES=4, beside the top's synthesis and
-placement: ``ci: 12 passed, 0 failed`` in about 36 minutes (19:58 to 20:35).
+``.ci/run`` from a fresh clone with an empty HOME, LANE_BANK_CORES=4: at commit fd85120, beside the top's synthesis and
+placement, ``ci: 12 passed, 0 failed`` in about 36 minutes (19:58 to 20:35); at commit 18698e3, beside the top's
+detailed route, ``ci: 12 passed, 0 failed`` in about 45 minutes (21:47 to about 22:32).
