@@ -99,7 +99,7 @@ max -13425.84``, hold -433.40 ps on its first min path, and 601.24 ps of setup s
 TNS -26,966 ps, hold -504.5 ps, overflow 827, 666.1 ps).
 
 Detailed route: ``Number of violations = 38159`` after the first pass (run 35: 38,093), which took about 50 minutes
-with CI running beside it; the second pass had reached 10% after 7.5 minutes at 22:53, too slow to end, and the top to
+with CI running beside it; the second pass had reached 10% after 7.5 minutes at 22:53, too slow for it to end, and the top to
 be finished, read and signed off before this session closed. Run 39's top therefore has no routed database, GDS,
 sign-off, flat timing or target figures; the top's sign-off figures stay run 29's.
 

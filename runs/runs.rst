@@ -418,7 +418,7 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 023-top-clock-feeds-and-global-route-repair.rst
    * - 39
      - cowes_gemv
-     - rebuilt on the delivered partition's views with repeaters on moved clock feeds: tree, trunk, global route (a setup repair after it stopped on GRT-0228 and is off), first detailed-route pass; stopped in the second pass as the session closed (record 023)
+     - rebuilt on the delivered partition's views with repeaters on moved clock feeds: tree, trunk, global route (a setup repair after it stopped on GRT-0228 and is off), first detailed-route pass; the second pass was still running when the session's time ran out (record 023)
      - -265.8 (global route)
      - -13,426
      - -433.4

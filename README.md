@@ -13,7 +13,7 @@ The partition `lane_bank` is signed off: its ECO of run 33 gives `SIGNOFF PASS l
 - The partition is run 28's finished partition with one ECO buffer on a scan enable branch, every net routed again (run 33): 0 violations on M2 to M5, streamed to GDS, and signed off whole at commit 5fa76e7 with [frozen] holding it to run 28's placement, clock tree, ports and logic. Setup +42.4 ps at SS and hold +10.1 ps, 39.56 mW on the workload. Run 28 itself routed with no violation and was streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs routes every net again: its first result (run 31) lost the router's minimum-area patches to an extraction before the database was written (16,794 Min_Area markers on M2 in sign-off); the stage now writes first, and its second result (run 33) passes every check.
 - The top (run 29) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run ended `SIGNOFF FAIL cowes_gemv (not signed off): 20 passed; failed: power; open: routing, ir, drc, lvs, slack, clocks, electrical, levels` (power failed only on a stale pending row, removed; it reads 330.5 mW on the workload). Setup is -948.5 ps and hold -712.3 ps at SS, the routing check lists 9,028 violations (1,519 shorts), the GDS has 370 shorts, one of them between VDD and VSS, drc found 1,342 markers in 385 of the die's windows, VDD drops 32.4%, and port registers' clocks spread 405 ps from the mean: nearly all of it in the 12 um middle channel, where the arbitration cluster (19,855 cells, 3,165 um2) stretches along about 150 um and its own all-to-all wiring overflows the channel, and where three clock trunk segments detour.
 
-RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at cbede5a repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The delivered partition's figures are run 33's (the ECO at commit 9628720, its whole sign-off at commit 5fa76e7, runs/signoff.csv); run 28's are those of the partition before the ECO. Run 35 (commit 4ec068a, record 022) rebuilt both levels and routed the top with its clock trunk routed first: -379.1 ps setup at global route (TNS -26,966 ps; run 29 -869.3 ps), overflow 827, 7,174 violations after the detailed route's two passes, -377.7 ps setup and -559.2 ps hold in the flow's finish report; the top has not been signed off on it, so the top's sign-off figures stay run 29's. Run 39 (commits fd85120 and 2262708, record 023) rebuilt both levels again, the partition with the same route and slack, and the top with repeaters on the clock feeds that its tree moves to early trunk nets: its tree leaves 861 hold endpoints (scan inputs -141.5 ps) where the same flow without the repeaters left 2,609 (trial run 36), and its global route reads -265.8 ps of setup (TNS -13,426 ps), -433.4 ps of hold and 807 units of overflow; its detailed route left 38,159 violations after the first pass (run 35: 38,093) and was stopped in the second as the session closed, so run 39's top has no GDS or sign-off figures. The top's placement trial (run 32) ran at commit da6ce3f and changed none of the top's figures, which remain run 29's, built on run 28's partition. runs/runs.rst lists every run.
+RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at cbede5a repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The delivered partition's figures are run 33's (the ECO at commit 9628720, its whole sign-off at commit 5fa76e7, runs/signoff.csv); run 28's are those of the partition before the ECO. Run 35 (commit 4ec068a, record 022) rebuilt both levels and routed the top with its clock trunk routed first: -379.1 ps setup at global route (TNS -26,966 ps; run 29 -869.3 ps), overflow 827, 7,174 violations after the detailed route's two passes, -377.7 ps setup and -559.2 ps hold in the flow's finish report; the top has not been signed off on it, so the top's sign-off figures stay run 29's. Run 39 (commits fd85120 and 2262708, record 023) rebuilt both levels again, the partition with the same route and slack, and the top with repeaters on the clock feeds that its tree moves to early trunk nets: its tree leaves 861 hold endpoints (scan inputs -141.5 ps) where the same flow without the repeaters left 2,609 (trial run 36), and its global route reads -265.8 ps of setup (TNS -13,426 ps), -433.4 ps of hold and 807 units of overflow; its detailed route left 38,159 violations after the first pass (run 35: 38,093) and its second pass was still running when this session's time ran out, so run 39's top has no GDS or sign-off figures. The top's placement trial (run 32) ran at commit da6ce3f and changed none of the top's figures, which remain run 29's, built on run 28's partition. runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
