@@ -111,13 +111,18 @@ $(COWES_GEMV_OUT)/cts.odb: $(COWES_GEMV_OUT)/cts.hash $(COWES_GEMV_OUT)/placed.o
 cowes_gemv-cts: $(COWES_GEMV_OUT)/cts.odb
 
 # ROUTING
+# The trunk's own route has a stamp of its own (its script and the settings that it reads), so that a change to the
+# global route's hooks does not route the trunk again.
+$(COWES_GEMV_OUT)/trunk.hash: $(COWES_GEMV_OUT)/cts.hash FORCE
+	$(call cowes_gemv_stamp,flow/cowes_gemv/trunk_route.tcl,/^export \(MIN_ROUTING_LAYER\|MAX_ROUTING_LAYER\|TRUNK_ROUTE_PASSES\) /p)
+
 # Global routing stops on overflow, before detailed routing starts.
-$(COWES_GEMV_OUT)/route.hash: $(COWES_GEMV_OUT)/cts.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/trunk_route.tcl flow/cowes_gemv/fill.tcl flow/cowes_gemv/grt_pre.tcl flow/cowes_gemv/grt_post.tcl,/^# ROUTING/$(COMMA)$$p)
+$(COWES_GEMV_OUT)/route.hash: $(COWES_GEMV_OUT)/trunk.hash FORCE
+	$(call cowes_gemv_stamp,flow/cowes_gemv/fill.tcl flow/cowes_gemv/grt_pre.tcl flow/cowes_gemv/grt_post.tcl,/^# ROUTING/$(COMMA)$$p)
 
 # The designed clock trunk is routed in detail on its own first, so that it holds its tracks in the middle channel
 # (flow/cowes_gemv/trunk_route.tcl); the flow's global route then starts from that database in place of the tree's.
-$(COWES_GEMV_OUT)/trunk_routed.odb: $(COWES_GEMV_OUT)/route.hash $(COWES_GEMV_OUT)/cts.odb
+$(COWES_GEMV_OUT)/trunk_routed.odb: $(COWES_GEMV_OUT)/trunk.hash $(COWES_GEMV_OUT)/cts.odb
 	$(COWES_GEMV_ORFS) run RUN_SCRIPT=$(abspath flow/cowes_gemv/trunk_route.tcl) RUN_LOG_NAME_STEM=4_2_trunk_route \
 	  TRUNK_ODB=$(abspath $(COWES_GEMV_OUT)/cts.odb) TRUNK_SDC=$(abspath $(COWES_GEMV_OUT)/cts.sdc) \
 	  TRUNK_OUT=$(abspath $@.new) >$(COWES_GEMV_OUT)/trunk_route.log 2>&1 || { tail -20 $(COWES_GEMV_OUT)/trunk_route.log; exit 1; }

@@ -107,8 +107,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(HERE)/grt_pre.tcl
 # A setup-only repair on the global route's parasitics (flow/cowes_gemv/grt_post.tcl) took TNS from -29,903 to
 # -15,428 ps on run 36's global route, but in run 39 the router's incremental pass inside the repair stopped the stage
 # after 110 moves with GRT-0228 (an edge usage of 65,533 against a limit of 3,300, right after the repair had removed
-# two buffers). It stays off until that is understood: GRT_SETUP_REPAIR = 1 turns it on.
-GRT_SETUP_REPAIR ?= 0
+# two buffers). With buffer removal skipped, the repair ran through on run 39's global route (record 024), so it is on;
+# GRT_SETUP_REPAIR = 0 turns it off.
+GRT_SETUP_REPAIR ?= 1
 ifeq ($(GRT_SETUP_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(HERE)/grt_post.tcl
 endif

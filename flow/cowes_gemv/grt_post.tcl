@@ -6,6 +6,9 @@
 # parasitics, then detailed placement and an incremental global route of the nets that moved, took TNS to -15,428 ps
 # there in 525 s; the worst endpoint left is the scan input into the first partition (u_part0/scan_in), whose port
 # stands at the die's south edge. Hold is not repaired here: uncapped, it stalled this stage (runs 22 and 23).
+# Buffer removal is skipped: in run 39 the router's incremental pass stopped the stage with GRT-0228 (an edge usage of
+# 65,533, an underflow) right after the repair had removed two buffers. The same repair without buffer removal on run
+# 39's global route took setup from -317.6 to -156.0 ps and TNS from -10,542 to -1,335 ps in 354 s (record 024).
 # The stage's own incremental passes are skipped (flow/cowes_gemv/grt_pre.tcl), so this hook calls the router itself.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -14,7 +17,7 @@ report_worst_slack -max
 report_tns
 set_dont_use $::env(DONT_USE_CELLS)
 ::cowes_global_route -start_incremental
-repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_iterations 400 -verbose
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 400 -verbose
 detailed_placement
 ::cowes_global_route -end_incremental -allow_congestion -verbose
 estimate_parasitics -global_routing
