@@ -1,0 +1,61 @@
+The top's setup repair on global-route parasitics without buffer removal, and run 40
+====================================================================================
+
+Run 39's top (record 023) had reached its second detailed-route pass when the last session closed; its build folder
+was still in place. Its detailed route was started again from run 39's global route (12 threads, 23:47) and stopped
+after 25 minutes, in its first pass, once the trial below had shown a better global route to start from. Each figure
+below is the tool's own, read from its log or report. Slack is at SS unless a line says FF; hold is checked at both
+corners.
+
+GRT-0228 traced to buffer removal
+---------------------------------
+
+In run 39 the setup repair of flow/cowes_gemv/grt_post.tcl stopped the global route stage with ``[ERROR GRT-0228]
+Horizontal edge usage exceeds the maximum allowed ... usage=65533``, right after it had removed two buffers. The same
+repair was run twice on run 39's written global route, each in the flow's ``run`` target with 3 threads and a scratch
+script (not in the repository) that loads the database, takes the tree's rules off as grt_pre.tcl does, and calls
+``repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_iterations 400``, detailed placement and the router's
+incremental pass:
+
+- as in the hook: read again, the database gives ``worst slack max -317.64`` and ``tns max -10542.44`` (the stage's
+  own report inside run 39 read -265.79 ps and -13,425.84 ps); the repair removed its first buffer at move 210 (WNS
+  -147.6 to -327.0 ps), and at about move 260 the incremental pass stopped with ``[ERROR GRT-0228] Horizontal edge
+  usage exceeds the maximum allowed. (33, 471) usage=65535 limit=3300``, as in run 39;
+- with ``-skip_buffer_removal`` added: 438 cells resized, 69 buffers inserted, ``rerouting 115 nets``, no error, 354 s;
+  ``worst slack max -156.02``, ``worst slack min -376.91``, ``tns max -1334.64``, the worst endpoint left
+  ``u_part0/scan_in[2]``.
+
+A usage of 65,533 or 65,535 is a 16-bit count gone below zero; both failures came after a buffer removal, and none
+came without one. That is what was seen, not a traced cause inside the router. The hook now calls the repair with
+``-skip_buffer_removal`` and is on by default again (commit da3fd77), and the trunk's own detailed route has a stamp
+of its own, so that a change to the global route's hooks no longer routes the trunk again.
+
+Run 40: the top's global route with the repair
+----------------------------------------------
+
+Commit da3fd77, ``make cowes_gemv-final COWES_GEMV_CORES=12`` on run 39's clock tree and trunk route (their inputs
+unchanged; the new trunk stamp was written by ``make build/cowes_gemv/trunk.hash`` and the trunk database touched to
+stand). Global route: overflow 807 (as run 39), then ``grt: before the setup repair``, ``worst slack max -265.79``,
+``tns max -13425.84``; the repair found 206 endpoints, resized 309 cells (212 of them to a faster Vt), inserted 37
+buffers and swapped pins on 14; ``rerouting 93 nets``; ``grt: after the setup repair``, ``worst slack max -81.10``,
+``worst slack min -433.40``, ``tns max -302.26``, in 284 s. Five endpoints are left, the worst the enable of a request
+queue's clock gate (``u_arb_cluster/g_queue[3].u_queue/_2312_/ENA``). ``trunk wires: 53 of 53 clock_trunk nets have
+routed wires``. The stage's metrics, written before the hook, read hold ``-433.402`` ps with 1,908 violating endpoints
+(TNS -60,854 ps), setup skew 601.24 ps and hold skew 700.12 ps for core_clk.
+
+Hold at run 40's global route, read by clock leaf
+-------------------------------------------------
+
+Run 40's written global route, read again in the flow's ``run`` target (3 threads) by a scratch script that groups
+every violating hold endpoint by the cell that drives its register's clock pin: ``worst slack min -373.73``, 519
+endpoints in 141 leaf groups. The 41 worst groups hold 313 of them, 244 under the gated clocks of the eight request
+queues (``u_arb_cluster/g_queue[N].u_queue/_1314_``, the net behind each queue's clock gate); the rest are leaves of
+the band and channel taps (``clock_tap_2_1``, ``clock_tap_2_2``) and the miss collector's gated clocks, none worse
+than -55.5 ps. The worst path, a scan input (``u_act_ingress/queue_empty_q[6]`` to
+``g_queue[1].u_queue/head_epoch``/SI), has its launch clock at 517.1 ps and its capture clock at 1,010.7 ps: behind
+the queue's clock gate (GCLK at 475.3 ps) the gated tree's second level drives 68.5 fF (190.8 ps), its third 42.7 fF
+(171.6 ps), and the leaf reaches the register with a 412.5 ps slew and 136.7 ps of wire. A queue's registers stand
+along the cluster, which runs some 440 um of the middle channel (record 020), so the small tree behind each queue's
+clock gate spans the channel, and its nets, which lose their rule before global routing (flow/cowes_gemv/grt_pre.tcl),
+detour there. The setup repair does not touch these; it is the cause to take up next (routing the queues' gated clock
+nets in detail with the trunk, or holding each queue's registers together).
