@@ -59,3 +59,44 @@ along the cluster, which runs some 440 um of the middle channel (record 020), so
 clock gate spans the channel, and its nets, which lose their rule before global routing (flow/cowes_gemv/grt_pre.tcl),
 detour there. The setup repair does not touch these; it is the cause to take up next (routing the queues' gated clock
 nets in detail with the trunk, or holding each queue's registers together).
+
+Run 40: detailed route and finish
+---------------------------------
+
+The same make call went on (12 threads): ``Number of violations = 39104`` after the first pass (49 min 44 s) and
+``7694`` after the second (1 h 44 min 55 s in all; run 35: 38,093 and 7,174; run 29: 33,918 and 9,567). By rule and
+layer after the second pass: eolKeepOut 3,363 (M2 2,742), shorts 1,459 (M2 954, M4 316, M3 154), metal spacing 1,216,
+EOL 846, recheck 661, cut spacing 146, Rect Only 3. ``trunk wires: 53 of 53 clock_trunk nets have routed wires``
+after the detailed route. Finish and GDS took about 20 minutes more (GDS written at 02:45).
+
+The flow's finish report on the extracted SPEF (6_finish.rpt and its metrics): ``worst slack max -292.70``, ``tns max
+-4740.37`` (96 setup endpoints), hold ``-355.954`` ps (TNS -35,096 ps), setup skew 544.73 ps for core_clk, 877 pins
+over the slew limit and none over the capacitance limit (run 35: -377.7 ps setup and -559.2 ps hold). The worst setup
+path is the grant loop's pop into a queue's clock gate: from a pair compare's ``equal`` register
+(``g_compare[7].g_other[3]``) through bank 2's arbiter and the merge to ``g_queue[3].u_queue/_2312_/ENA``, whose last
+net (an INVx3 driving 59.1 fF) reaches the gate with a 706.0 ps slew and 233.2 ps of wire: at global route it read
+-81.1 ps, so the detailed route's detours in the middle channel cost this path some 210 ps. The worst hold path is the
+scan input of ``g_queue[1].u_queue/head_epoch`` again (above), whose capture clock leaves the same gated tree at
+1,035.6 ps.
+
+Routing the queues' gated clock nets with the trunk, tried
+----------------------------------------------------------
+
+A scratch copy of flow/cowes_gemv/trunk_route.tcl that adds clock nets of the request queues to the trunk's nets was
+tried twice on run 40's tree (3 threads), and neither gave a result: with 582 nets (every clock net driven by a clock
+gate or clock buffer of a queue) the router's net list took none of the added names (``set_nets_to_route`` looks the
+escaped hierarchical names up through the timer) and the script stopped after 48 minutes on ``582 trunk nets without
+wires``; with the 54 nets of the head registers' gates (``*_1314_``), added to the router one by one from the
+database, the global route of those nets stopped with ``[ERROR GRT-0226] Net clock_trunk_37 ripup type is ZRoute.
+Expected LRoute.`` and an assertion in ``grt::FastRouteCore::findCongestedEdgesNets`` (signal 6). Neither is in the
+repository. The leaf detours stay open (signoff/pending, cowes_gemv:clocks).
+
+The olive area of the top's pictures
+------------------------------------
+
+The picture script shows GDS layers 20 to 79, datatype 0, in KLayout's default palette. Read from run 40's GDS with
+the same view, layer 70 (M7) has the fill colour 0x808000, olive, and no other shown layer has it; so the olive area
+over the four middle columns of partitions is the top's M7, the one layer that the top routes over a partition,
+carrying the bank outputs to both bands and the cluster's long links (runs/cowes_gemv_run40.png). That it is signal
+wiring rather than the M7 straps, which cover the whole die evenly, is read from its shape in the picture, not
+measured.

@@ -418,7 +418,7 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 023-top-clock-feeds-and-global-route-repair.rst
    * - 39
      - cowes_gemv
-     - rebuilt on the delivered partition's views with repeaters on moved clock feeds: tree, trunk, global route (a setup repair after it stopped on GRT-0228 and is off), first detailed-route pass; the second pass was still running when the session's time ran out (record 023)
+     - rebuilt on the delivered partition's views with repeaters on moved clock feeds: tree, trunk, global route (a setup repair after it stopped on GRT-0228 and is off), first detailed-route pass; the second pass was still running when the session's time ran out (record 023); started again from its global route, the detailed route was stopped after 25 minutes for run 40 (record 024)
      - -265.8 (global route)
      - -13,426
      - -433.4
@@ -426,3 +426,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 38,159 (router, first pass)
      -
      - 023-top-clock-feeds-and-global-route-repair.rst
+   * - 40
+     - cowes_gemv
+     - run 39's tree and trunk, global route with the setup repair on its parasitics (buffer removal skipped): -81.1 ps there; two detailed-route passes, finish, GDS, whole sign-off (record 024)
+     - -292.7 (flow's finish report)
+     - -4,740
+     - -356.0
+     - 807
+     - 7,694 (router)
+     - 136,105 (design area, finish)
+     - 024-top-global-route-setup-repair-and-run-40.rst
