@@ -100,3 +100,21 @@ over the four middle columns of partitions is the top's M7, the one layer that t
 carrying the bank outputs to both bands and the cluster's long links (runs/cowes_gemv_run40.png). That it is signal
 wiring rather than the M7 straps, which cover the whole die evenly, is read from its shape in the picture, not
 measured.
+
+Flat timing and the top's own target checks on run 40
+-----------------------------------------------------
+
+``make flat-timing`` (each level's final netlist and SPEF in sta, 378,230 cells, 61,512 flops of core_clk, 52,528 of
+them in the partitions), beside the sign-off run:
+
+- func, SS: setup -325.0 ps (TNS -12,738.6 ps), hold -356.0 ps; clock insertion 1,035.8 ps at
+  ``g_queue[1].u_queue/head_row[14]`` and skew 496.1 ps (539.7 ps at ``u_miss_handler/block[67]`` to 1,035.8 ps),
+  against 595 and 100 (run 29: setup -948.5 ps, hold -712.3 ps, 1,379.5 ps and 842.2 ps);
+- func, FF: hold -342.2 ps (TNS -35,239.9 ps), insertion 789.0 ps, skew 449.4 ps; setup met;
+- shift, SS: setup -505.0 ps (TNS -1,456.0 ps), hold -356.0 ps; shift, FF: setup -336.1 ps, hold -342.2 ps.
+
+``make targets-cowes_gemv``: ``vt mix: PASS, SLVT share 22.5% (limit 28%)``; ``targets of cowes_gemv: PASS`` (channels
+11.772 and 11.880 um, bands 32.130, 32.130, 15.984 and 4.050 um, die 619.974 x 300.780 um at 2.06:1, every pin group
+on its edge, signal wires on M1 to M7); ``routing cuts: FAIL, 2 failed``: the bands' centres pass at 59% and 62%, and the
+middle channel at the cluster's west and east edges carries 437 and 458 nets on 470 and 503 tracks of 306 usable, 154%
+and 164% against 80% (run 29: 153% and 163%).
