@@ -118,3 +118,58 @@ them in the partitions), beside the sign-off run:
 on its edge, signal wires on M1 to M7); ``routing cuts: FAIL, 2 failed``: the bands' centres pass at 59% and 62%, and the
 middle channel at the cluster's west and east edges carries 437 and 458 nets on 470 and 503 tracks of 306 usable, 154%
 and 164% against 80% (run 29: 153% and 163%).
+
+The top's whole sign-off (run 40)
+---------------------------------
+
+``signoff run signoff/cowes_gemv.toml -j 11 --record`` at commit 6b8c602 on run 40's layout and run 39's delivered
+partition, from 02:51. In the order the checks ended:
+
+- pass: lock, design, bench, coverage, size, structure, equiv, rtl (``6 of 6``, compared with scan_en and test_mode
+  at 0), crossings, gatesim (24 of 24), placement, mutants, power, parasitics, corners, exceptions, constrained, sdc,
+  grid, macros; antenna not applicable (the kit has no antenna rules);
+- lvs, open: ``293 shorts: VDD to VSS to alloc_bank[0] to alloc_none, net19337 to net19442,
+  u_arb_cluster/g_bank[7].u_arbiter/_153_ to u_arb_cluster/row_equal[22], ...`` (run 29: 370);
+- electrical, open: ``slew/func/SS: 877 pins over; worst u_arb_cluster/g_queue[1].u_queue/head_row[14]$_DFF_P_/CLK
+  0.7832 ns (at most 0.32)``, 418 at TT and 388 at FF, the same in the shift mode; capacitance passes;
+- slack, open (22 of 36 items pass): setup ``-0.2927 ns`` at SS (95 of 22,417 endpoints), ``-0.005603 ns`` at TT (1),
+  hold ``-0.35595 ns`` at SS (218), ``-0.34286 ns`` at TT (458), ``-0.34223 ns`` at FF (875), pulse width
+  ``-0.24926 ns`` at SS (17 clock pins of the queues' head registers), shift-mode output setup ``-0.50503 ns`` at SS
+  (``core_rst_n to m_axis_delta_tvalid``, 4 of 304 endpoints);
+- drc, open (3 of 23 items pass): on 385 windows, M4.AUX.3 506, M4.S.1 434, M4.S.2 128, M4.W.3 40, M5.AUX.3 36,
+  M5.W.3 20, M3.S.1 19 and more, at y 146 to 154 um (the middle channel);
+- clocks, open (14 of 16 items pass): ``slew/func/TT: 767.75 ps (at most 60),
+  u_arb_cluster/g_queue[1].u_queue/head_row[14]$_DFF_P_/CLK; 202 of 10097 pins over``, the same in the shift mode; the
+  port registers' clock spread, which failed in run 29 (405.1 ps from the mean), passes.
+- ir, open: ``drop/VDD: 24.3 % (at most 1.5), 170 mV at clkbuf_2_1__f_u_arb_cluster/g_queue[1].u_queue/_1314_
+  (231.066, 155.25)`` and ``drop/VSS: 1.822 %`` (12.8 mV at a queue cell), static, on the 465 points of power.sources
+  (run 29: 32.4% and 3.03%);
+- routing, open (4 of 37 items pass): 9,426 violations in the check's list, 1,371 shorts (M2 957, M4 316, M3 154),
+  2,743 end-of-line keep-outs on M2, 2,122 metal spacing markers on M4 (run 29: 9,028, 1,519 shorts);
+- levels, open: ``lane_bank: no run of its own has judged this GDS``: the partition rebuilt in run 39 has not had a
+  whole run of its own, so the power check counted the partitions at 0 mW: ``13.66 mW on the run test=workload, mode
+  func, corner TT``, the top's own cells (run 29: 330.5 mW with 39.56 mW for each partition);
+- goals pass; rebuilt, frozen and faults not applicable; record wrote 18 figures to runs/signoff.csv.
+
+Verdict after 2 h 21 min: ``SIGNOFF OPEN cowes_gemv (not signed off): 21 passed; open: routing, ir, drc, lvs, slack,
+clocks, electrical, levels``. runs/signoff.csv now holds run 40's figures for the top (hold_slack_ns -0.355954,
+setup_slack_ns -0.50503 from the shift mode's output setup, power_mw 13.664).
+
+What run 40 changed, against run 29's sign-off: setup -948.5 to -292.7 ps at SS and hold -712.3 to -356.0 ps at SS
+(-342.2 ps at FF), shorts in the GDS 370 to 293, VDD drop 32.4 to 24.3%, the port registers' clock spread from failing
+(405.1 ps) to passing (28.8 ps), flat insertion 1,379.5 to 1,035.8 ps and skew 842.2 to 496.1 ps. Every remaining
+miss of timing and clocks sits on the request queues: the pop into a queue's clock gate (setup) and the queues' gated
+clock trees (hold, clock slew, pulse width, flat insertion), in the middle channel, whose cut counts are unchanged.
+
+Next, in order of what the figures point to: (1) the queues' gated clock trees, either kept off the congested
+channel by holding each queue's registers together at placement, or routed ahead of the rest once the router takes
+them (GRT-0226 above); (2) a repair on the extracted parasitics of the routed top as an ECO stage, for the pop path
+that the detailed route made 210 ps slower; (3) the partition's whole run on its run-39 GDS, so that levels and the
+top's power read it.
+
+CI
+--
+
+``.ci/run`` from a fresh clone with an empty HOME, LANE_BANK_CORES=4 at commit da3fd77 (00:05 to 00:36, beside the
+top's global route) and LANE_BANK_CORES=3 at commit a4bf4d6 (03:30 to 04:07, beside the top's sign-off): ``ci: 12
+passed, 0 failed`` both times.

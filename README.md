@@ -11,25 +11,25 @@ The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 t
 The partition `lane_bank` is signed off: its ECO of run 33 gives `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` (record 021). The top is not: its latest whole run (run 40, record 024) is listed below. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have been through the whole `signoff run` to its verdict (records 020 and 021).
 
 - The partition is run 28's finished partition with one ECO buffer on a scan enable branch, every net routed again (run 33): 0 violations on M2 to M5, streamed to GDS, and signed off whole at commit 5fa76e7 with [frozen] holding it to run 28's placement, clock tree, ports and logic. Setup +42.4 ps at SS and hold +10.1 ps, 39.56 mW on the workload. Run 28 itself routed with no violation and was streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs routes every net again: its first result (run 31) lost the router's minimum-area patches to an extraction before the database was written (16,794 Min_Area markers on M2 in sign-off); the stage now writes first, and its second result (run 33) passes every check.
-- The top (run 29) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run ended `SIGNOFF FAIL cowes_gemv (not signed off): 20 passed; failed: power; open: routing, ir, drc, lvs, slack, clocks, electrical, levels` (power failed only on a stale pending row, removed; it reads 330.5 mW on the workload). Setup is -948.5 ps and hold -712.3 ps at SS, the routing check lists 9,028 violations (1,519 shorts), the GDS has 370 shorts, one of them between VDD and VSS, drc found 1,342 markers in 385 of the die's windows, VDD drops 32.4%, and port registers' clocks spread 405 ps from the mean: nearly all of it in the 12 um middle channel, where the arbitration cluster (19,855 cells, 3,165 um2) stretches along about 150 um and its own all-to-all wiring overflows the channel, and where three clock trunk segments detour.
+- The top (run 40, record 024) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run at commit 6b8c602 ended `SIGNOFF OPEN cowes_gemv (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels`. Setup is -292.7 ps at SS (95 of 22,417 endpoints; -5.6 ps at TT, met at FF) and hold -342.2 ps at FF (875 endpoints), both in the arbitration cluster: the grant loop's pop into a request queue's clock-gate enable, which the detailed route's detours cost some 210 ps after global route had it at -81.1 ps, and scan and data inputs of the queues' head registers, whose gated clock trees span the middle channel and arrive up to 1,035.8 ps (flat) after the clock port. The routing check lists 9,426 violations (1,371 shorts, 957 of them on M2; 2,743 end-of-line keep-outs on M2, 2,122 spacing markers on M4), nearly all in the middle channel. The GDS has 293 shorts, one of them between VDD and VSS; drc found markers in 20 of its 23 rules on 385 of the die's windows, nearly all in the middle channel; VDD drops 24.3% (170 mV at a clock buffer of a queue's gated tree in the middle channel, most likely through the routed short between VDD and VSS) and VSS 1.82%, against 1.5%. The port registers' clocks now pass (28.8 ps from the mean at SS against 58.8). levels is open because the partition rebuilt in run 39 has not been signed off again on its own GDS, so the top's power (13.7 mW) counts the top's own cells only. Clock-pin slew is 767.8 ps at TT against 60 (202 pins), and 877 pins are over the 320 ps slew limit at SS. Power, crossings, equiv, gatesim, mutants, corners, sdc, constrained, exceptions, grid, macros and parasitics pass. Run 29 (run 28's partition, sign-off at commit 477d974) had -948.5 ps of setup, -712.3 ps of hold, 9,028 routing violations and 370 shorts.
 
-RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at cbede5a repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 29 (layout of commit bea38a3, whole sign-off at commit 477d974). The delivered partition's figures are run 33's (the ECO at commit 9628720, its whole sign-off at commit 5fa76e7, runs/signoff.csv); run 28's are those of the partition before the ECO. Run 35 (commit 4ec068a, record 022) rebuilt both levels and routed the top with its clock trunk routed first: -379.1 ps setup at global route (TNS -26,966 ps; run 29 -869.3 ps), overflow 827, 7,174 violations after the detailed route's two passes, -377.7 ps setup and -559.2 ps hold in the flow's finish report; the top has not been signed off on it, so the top's sign-off figures stay run 29's. Run 39 (commits fd85120 and 2262708, record 023) rebuilt both levels again, the partition with the same route and slack, and the top with repeaters on the clock feeds that its tree moves to early trunk nets: its tree leaves 861 hold endpoints (scan inputs -141.5 ps) where the same flow without the repeaters left 2,609 (trial run 36), and its global route reads -265.8 ps of setup (TNS -13,426 ps), -433.4 ps of hold and 807 units of overflow; its detailed route left 38,159 violations after the first pass (run 35: 38,093) and its second pass was still running when this session's time ran out, so run 39's top has no GDS or sign-off figures. The top's placement trial (run 32) ran at commit da6ce3f and changed none of the top's figures, which remain run 29's, built on run 28's partition. runs/runs.rst lists every run.
+RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at cbede5a repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 40 (layout of commits da3fd77 and fd85120 on run 39's partition, whole sign-off at commit 6b8c602, flat timing and targets on the same database); run 29's (layout of commit bea38a3, whole sign-off at commit 477d974) are the earlier ones. The delivered partition's figures are run 33's (the ECO at commit 9628720, its whole sign-off at commit 5fa76e7, runs/signoff.csv); run 28's are those of the partition before the ECO. Run 35 (commit 4ec068a, record 022) rebuilt both levels and routed the top with its clock trunk routed first: -379.1 ps setup at global route (TNS -26,966 ps; run 29 -869.3 ps), overflow 827, 7,174 violations after the detailed route's two passes, -377.7 ps setup and -559.2 ps hold in the flow's finish report; the top has not been signed off on it, so the top's sign-off figures stay run 29's. Run 39 (commits fd85120 and 2262708, record 023) rebuilt both levels again, the partition with the same route and slack, and the top with repeaters on the clock feeds that its tree moves to early trunk nets: its tree leaves 861 hold endpoints (scan inputs -141.5 ps) where the same flow without the repeaters left 2,609 (trial run 36), and its global route reads -265.8 ps of setup (TNS -13,426 ps), -433.4 ps of hold and 807 units of overflow; its detailed route left 38,159 violations after the first pass (run 35: 38,093) and its second pass was still running when this session's time ran out, so run 39's top has no GDS or sign-off figures. Run 40 (commit da3fd77, record 024) took run 39's tree and trunk through a global route with a setup repair on its parasitics (buffer removal skipped, which had stopped run 39's with GRT-0228): -81.1 ps of setup there (TNS -302 ps), then two detailed-route passes (7,694 violations), finish, GDS and the whole sign-off. The top's placement trial (run 32) ran at commit da6ce3f and changed none of the top's figures. runs/runs.rst lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +42.4 ps in sign-off (run 33; +35.7 ps before the ECO, run 28); cowes_gemv -948.5 ps routed and extracted (make flat-timing and the flow's report agree), -869.3 ps at global route, where three trunk segments in the congested middle channel detour and take 220 to 300 ps each | 33, 29 |
-| hold at FF | no violation | lane_bank +10.1 ps in sign-off (run 33); cowes_gemv -668.9 ps routed (make flat-timing), -76.9 ps after its capped hold repair on placement parasitics | 28, 29 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +42.4 ps in sign-off (run 33; +35.7 ps before the ECO, run 28); cowes_gemv -292.7 ps in sign-off (run 40; make flat-timing -325.0 ps), -81.1 ps at global route after the repair there; run 29 -948.5 ps | 33, 40 |
+| hold at FF | no violation | lane_bank +10.1 ps in sign-off (run 33); cowes_gemv -342.2 ps in sign-off and in make flat-timing (run 40), behind the request queues' gated clock trees; run 29 -668.9 ps (flat) | 33, 40 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
-| SLVT share | at most 28% per level | lane_bank 0.5% routed (runs 28 and 33); cowes_gemv 22.3% after its clock tree | 28, 29 |
+| SLVT share | at most 28% per level | lane_bank 0.5% routed (runs 28 and 33); cowes_gemv 22.5% routed (make targets-cowes_gemv) | 28, 40 |
 | partition utilization | 53% | 55.4% routed, SRAMs counted (bar 48% to 58%) | 28, 33 |
 | outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 15 |
 | channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 15 |
 | pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 28, 15 |
-| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS; routed top with its partitions 1,379.5 ps and 842.2 ps at SS, behind the detoured trunk segments (make flat-timing) | 28, 29 |
+| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS; routed top with its partitions 1,035.8 ps and 496.1 ps at SS (789.0 ps and 449.4 ps at FF), behind the queues' gated clock trees (make flat-timing; run 29: 1,379.5 ps and 842.2 ps) | 28, 40 |
 | partition clock budget (plan) | 190 ps and 25 ps | 241.7 ps mean arrival at the port registers in sign-off, 40.7 ps of skew flat | 28 |
-| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% (VSS; VDD 1.13%) in sign-off (run 33); routed top VDD 32.4% (at a cluster clock buffer, most likely through its routed VDD-VSS short) and VSS 3.03% | 28, 29 |
-| power on the workload | | lane_bank 39.6 mW at TT (runs 28 and 33); cowes_gemv 330.5 mW with its eight partitions (about 14 mW in the top's own cells) | 28, 29 |
+| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% (VSS; VDD 1.13%) in sign-off (run 33); routed top VDD 24.3% (at a clock buffer of a queue's gated tree, most likely through its routed VDD-VSS short) and VSS 1.82% (run 40; run 29: 32.4% and 3.03%) | 33, 40 |
+| power on the workload | | lane_bank 39.6 mW at TT (runs 28 and 33); cowes_gemv 13.7 mW in the top's own cells; the partitions count 0 until the rebuilt partition's GDS has a whole run of its own (levels), and with run 33's 39.56 mW each they would add 316.5 mW with its eight partitions (run 40; run 29 330.5 mW) | 33, 40 |
 | layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 28 |
 | cells (estimates) | 26,000 and 18,000 | 33,200 and 47,318 at synthesis, the corrected planned sizes | 28, 29 |
 
@@ -48,14 +48,14 @@ Closed:
 - the top's global route completes, with 586 units of overflow in run 29 (1,051 in run 26)
 - the top's clock trunk is routed in detail ahead of the global route (flow/cowes_gemv/trunk_route.tcl) and keeps its wires and double-width rule through the global and the detailed route: 41 of 41 trunk nets in run 35, clock_trunk_6 157.3 um against 673 um of guides in run 29 (record 022)
 - both levels rebuilt again from an empty build folder on a new machine in run 35 (commit 4ec068a): the partition through its ECO with the same route and slack as runs 28 and 33, and the top to GDS (record 022)
-- CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit 18698e3, in about 45 minutes beside the top's detailed route (at 4ec068a in 15 minutes alone)
+- CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit a4bf4d6, in 37 minutes beside the top's sign-off, and at da3fd77 in 31 minutes beside the top's global route; earlier at commit 18698e3, in about 45 minutes beside the top's detailed route (at 4ec068a in 15 minutes alone)
 - CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit cbede5a, with the signed-off partition in the chain, in 26 minutes (at fb08625 in 38 minutes beside the partition's sign-off and ECO)
 - the whole `signoff run` at both levels to its verdict (record 020), every miss listed with its figure in signoff/pending; at the top power, sdc, constrained, exceptions, rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
 - in the partition's rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
-- the top's detailed route (9,567 violations after two passes in run 29; sign-off's routing check 9,028 with 1,519 shorts), the LVS shorts that it leaves (370, one between VDD and VSS), drc (1,342 markers in the 385 windows checked), IR drop (VDD 32.4%, VSS 3.03%, against 1.5%) and clock port skew (405 ps at SS against 58.8); the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
+- the top's detailed route (7,694 violations after two passes in run 40; sign-off's routing check 9,426 with 1,371 shorts), the LVS shorts that it leaves (293, one between VDD and VSS), drc (20 of 23 judged rules fail in the 385 windows checked), IR drop (VDD 24.3%, VSS 1.82%, against 1.5%), clock-pin slew (767.8 ps at TT against 60, on the request queues' gated trees) and levels (the partition rebuilt in run 39 not yet signed off on its own GDS); run 29's clock port skew (405 ps) passes in run 40; the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
 - the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there; clock_trunk_6, 155 um between its pins, climbs to the north band and back in runs 29 and 32 alike, so the trunk needs tracks held for it before global route); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped Since run 35 the trunk is routed first and no longer detours (clock_trunk_6 157.3 um), but the top's registers' clocks spread 261.4 ps after its tree and the top is not yet signed off on that route (record 022).
 - the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
 - the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself In run 35, with the trunk routed first, all 41 trunk nets keep the rule (record 022).
