@@ -429,9 +429,9 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
    * - 40
      - cowes_gemv
      - run 39's tree and trunk, global route with the setup repair on its parasitics (buffer removal skipped): -81.1 ps there; two detailed-route passes, finish, GDS, whole sign-off (record 024)
-     - -292.7 (flow's finish report)
-     - -4,740
-     - -356.0
+     - -292.7 (sign-off; flow finish report the same)
+     - -4,628 (sign-off)
+     - -342.2 (sign-off, FF)
      - 807
      - 7,694 (router)
      - 136,105 (design area, finish)
