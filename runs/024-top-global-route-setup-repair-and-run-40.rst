@@ -173,3 +173,14 @@ CI
 ``.ci/run`` from a fresh clone with an empty HOME, LANE_BANK_CORES=4 at commit da3fd77 (00:05 to 00:36, beside the
 top's global route) and LANE_BANK_CORES=3 at commit a4bf4d6 (03:30 to 04:07, beside the top's sign-off): ``ci: 12
 passed, 0 failed`` both times.
+
+The partition's whole run on its run-39 GDS, and levels
+-------------------------------------------------------
+
+``signoff run signoff/lane_bank.toml -j 12 --record`` at commit b8d9297 on the partition rebuilt in run 39 (its ECO's
+result, build/lane_bank/eco/final), 31 minutes: ``SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna,
+rebuilt, levels, goals, faults, record``, with the same 16 figures as run 33's (setup +42.4 ps, hold +10.1 ps, 39.56
+mW), so runs/signoff.csv did not change. ``signoff run signoff/cowes_gemv.toml --only levels`` (own --out) then read
+``nothing fails under the pending row cowes_gemv:levels: remove the row``; with the row removed it gives ``PASS
+levels 1 of 1 items passed``. The top's whole run was not repeated; its power figure (13.66 mW, partitions at 0) is
+from before the partition's run, and a run of the power check alone was started after it (below, if it ended in time).
