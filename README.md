@@ -8,7 +8,7 @@ The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 t
 
 ## Status
 
-The partition `lane_bank` is signed off: its ECO of run 33 gives `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` (record 021). The top is not: its latest whole run (run 40, record 024) is listed below. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have been through the whole `signoff run` to its verdict (records 020 and 021).
+The partition `lane_bank` is signed off: its ECO of run 33 gives `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` (record 021), and so does its rebuild of run 39 with the same figures (commit b8d9297, record 024). The top is not: its latest whole run (run 40, record 024) is listed below. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have been through the whole `signoff run` to its verdict (records 020 and 021).
 
 - The partition is run 28's finished partition with one ECO buffer on a scan enable branch, every net routed again (run 33): 0 violations on M2 to M5, streamed to GDS, and signed off whole at commit 5fa76e7 with [frozen] holding it to run 28's placement, clock tree, ports and logic. Setup +42.4 ps at SS and hold +10.1 ps, 39.56 mW on the workload. Run 28 itself routed with no violation and was streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs routes every net again: its first result (run 31) lost the router's minimum-area patches to an extraction before the database was written (16,794 Min_Area markers on M2 in sign-off); the stage now writes first, and its second result (run 33) passes every check.
 - The top (run 40, record 024) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run at commit 6b8c602 ended `SIGNOFF OPEN cowes_gemv (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels`. Setup is -292.7 ps at SS (95 of 22,417 endpoints; -5.6 ps at TT, met at FF) and hold -342.2 ps at FF (875 endpoints), both in the arbitration cluster: the grant loop's pop into a request queue's clock-gate enable, which the detailed route's detours cost some 210 ps after global route had it at -81.1 ps, and scan and data inputs of the queues' head registers, whose gated clock trees span the middle channel and arrive up to 1,035.8 ps (flat) after the clock port. The routing check lists 9,426 violations (1,371 shorts, 957 of them on M2; 2,743 end-of-line keep-outs on M2, 2,122 spacing markers on M4), nearly all in the middle channel. The GDS has 293 shorts, one of them between VDD and VSS; drc found markers in 20 of its 23 rules on 385 of the die's windows, nearly all in the middle channel; VDD drops 24.3% (170 mV at a clock buffer of a queue's gated tree in the middle channel, most likely through the routed short between VDD and VSS) and VSS 1.82%, against 1.5%. The port registers' clocks now pass (28.8 ps from the mean at SS against 58.8). `levels` was open because the partition rebuilt in run 39 had not been signed off again on its own GDS, so that run's power (13.7 mW) counts the top's own cells only; the partition's whole run on that GDS then gave `SIGNOFF PASS lane_bank: 28 passed` with run 33's figures, and `levels` alone passes since (record 024). Clock-pin slew is 767.8 ps at TT against 60 (202 pins), and 877 pins are over the 320 ps slew limit at SS. Power, crossings, equiv, gatesim, mutants, corners, sdc, constrained, exceptions, grid, macros and parasitics pass. Run 29 (run 28's partition, sign-off at commit 477d974) had -948.5 ps of setup, -712.3 ps of hold, 9,028 routing violations and 370 shorts.
