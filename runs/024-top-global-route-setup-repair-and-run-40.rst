@@ -184,3 +184,7 @@ mW), so runs/signoff.csv did not change. ``signoff run signoff/cowes_gemv.toml -
 ``nothing fails under the pending row cowes_gemv:levels: remove the row``; with the row removed it gives ``PASS
 levels 1 of 1 items passed``. The top's whole run was not repeated; its power figure (13.66 mW, partitions at 0) is
 from before the partition's run, and a run of the power check alone was started after it (below, if it ended in time).
+
+``signoff run signoff/cowes_gemv.toml --only power -j 8`` (own --out, 05:53 to about 06:18): ``each lane_bank counts
+with the 39.56 mW of its own run``, ``power_mw=330.14`` (run 29: 330.5 mW). The whole run's static IR figures above
+were computed with the partitions at 0 mW; ``--only ir`` was started again at 06:20 with them counted.

@@ -29,7 +29,7 @@ RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI 
 | clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS; routed top with its partitions 1,035.8 ps and 496.1 ps at SS (789.0 ps and 449.4 ps at FF), behind the queues' gated clock trees (make flat-timing; run 29: 1,379.5 ps and 842.2 ps) | 28, 40 |
 | partition clock budget (plan) | 190 ps and 25 ps | 241.7 ps mean arrival at the port registers in sign-off, 40.7 ps of skew flat | 28 |
 | static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% (VSS; VDD 1.13%) in sign-off (run 33); routed top VDD 24.3% (at a clock buffer of a queue's gated tree, most likely through its routed VDD-VSS short) and VSS 1.82% (run 40; run 29: 32.4% and 3.03%) | 33, 40 |
-| power on the workload | | lane_bank 39.6 mW at TT (runs 28 and 33); cowes_gemv 13.7 mW in the top's own cells; the partitions counted 0 in that run, as the rebuilt partition's GDS had no whole run of its own yet (it now has, 39.56 mW), and with 39.56 mW each they add 316.5 mW (run 40; run 29: 330.5 mW with its eight partitions) | 33, 40 |
+| power on the workload | | lane_bank 39.6 mW at TT (runs 28 and 33); cowes_gemv 330.1 mW with its eight partitions at 39.56 mW each (run 40, the power check alone after the partition's run; 13.7 mW, the top's own cells, in the whole run, which counted the partitions at 0; run 29: 330.5 mW) | 33, 40 |
 | layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 28 |
 | cells (estimates) | 26,000 and 18,000 | 33,200 and 47,318 at synthesis, the corrected planned sizes | 28, 29 |
 
