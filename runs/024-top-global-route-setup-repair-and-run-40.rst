@@ -172,7 +172,7 @@ CI
 
 ``.ci/run`` from a fresh clone with an empty HOME, LANE_BANK_CORES=4 at commit da3fd77 (00:05 to 00:36, beside the
 top's global route) and LANE_BANK_CORES=3 at commit a4bf4d6 (03:30 to 04:07, beside the top's sign-off): ``ci: 12
-passed, 0 failed`` both times; and LANE_BANK_CORES=3 at commit b985697 (05:54 to about 06:30, beside the power and IR checks): ``ci: 12 passed, 0 failed``.
+passed, 0 failed`` both times; and LANE_BANK_CORES=3 at commit b985697 (05:54 to 06:26, beside the power and IR checks): ``ci: 12 passed, 0 failed``.
 
 The partition's whole run on its run-39 GDS, and levels
 -------------------------------------------------------

@@ -48,7 +48,7 @@ Closed:
 - the top's global route completes, with 586 units of overflow in run 29 (1,051 in run 26)
 - the top's clock trunk is routed in detail ahead of the global route (flow/cowes_gemv/trunk_route.tcl) and keeps its wires and double-width rule through the global and the detailed route: 41 of 41 trunk nets in run 35, clock_trunk_6 157.3 um against 673 um of guides in run 29 (record 022)
 - both levels rebuilt again from an empty build folder on a new machine in run 35 (commit 4ec068a): the partition through its ECO with the same route and slack as runs 28 and 33, and the top to GDS (record 022)
-- CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit b985697 (about 36 minutes) and at a4bf4d6, in 37 minutes beside the top's sign-off, and at da3fd77 in 31 minutes beside the top's global route; earlier at commit 18698e3, in about 45 minutes beside the top's detailed route (at 4ec068a in 15 minutes alone)
+- CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit b985697 (32 minutes) and at a4bf4d6, in 37 minutes beside the top's sign-off, and at da3fd77 in 31 minutes beside the top's global route; earlier at commit 18698e3, in about 45 minutes beside the top's detailed route (at 4ec068a in 15 minutes alone)
 - CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit cbede5a, with the signed-off partition in the chain, in 26 minutes (at fb08625 in 38 minutes beside the partition's sign-off and ECO)
 - the whole `signoff run` at both levels to its verdict (record 020), every miss listed with its figure in signoff/pending; at the top power, sdc, constrained, exceptions, rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
