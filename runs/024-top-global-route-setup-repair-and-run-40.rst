@@ -187,4 +187,4 @@ from before the partition's run, and a run of the power check alone was started 
 
 ``signoff run signoff/cowes_gemv.toml --only power -j 8`` (own --out, 05:53 to about 06:18): ``each lane_bank counts
 with the 39.56 mW of its own run``, ``power_mw=330.14`` (run 29: 330.5 mW). The whole run's static IR figures above
-were computed with the partitions at 0 mW; ``--only ir`` was started again at 06:20 with them counted; it had not ended when this was written, so its figures are not here.
+were computed with the partitions at 0 mW; ``--only ir`` (own --out, 06:20 to 07:11, 3,048 s) with them counted: ``drop/VDD: 24.302 %``, 170 mV at the same clock buffer of the cluster, and ``drop/VSS: 3.0339 % (at most 1.5), 21.2 mV at u_part7 (545.346, 87.723)``, as in run 29.

@@ -11,7 +11,7 @@ The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 t
 The partition `lane_bank` is signed off: its ECO of run 33 gives `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` (record 021), and so does its rebuild of run 39 with the same figures (commit b8d9297, record 024). The top is not: its latest whole run (run 40, record 024) is listed below. Both levels were rebuilt from the repository alone in runs 28 and 29 (record 019), and both have been through the whole `signoff run` to its verdict (records 020 and 021).
 
 - The partition is run 28's finished partition with one ECO buffer on a scan enable branch, every net routed again (run 33): 0 violations on M2 to M5, streamed to GDS, and signed off whole at commit 5fa76e7 with [frozen] holding it to run 28's placement, clock tree, ports and logic. Setup +42.4 ps at SS and hold +10.1 ps, 39.56 mW on the workload. Run 28 itself routed with no violation and was streamed to GDS. Its whole run, again with the ten registers that synthesis ties or merges listed as retimed, gives `SIGNOFF OPEN lane_bank (not signed off): 26 passed; open: electrical`: timing is met at every corner in both modes (+35.7 ps setup at SS, +9.9 ps hold at FF), rtl now passes (79 of 20,550 compare points rest on random cycles, not proof), and one item stays open, electrical: 17 scan enable pins at 330.3 ps against 320 at FF. The ECO that adds the one buffer this needs routes every net again: its first result (run 31) lost the router's minimum-area patches to an extraction before the database was written (16,794 Min_Area markers on M2 in sign-off); the stage now writes first, and its second result (run 33) passes every check.
-- The top (run 40, record 024) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run at commit 6b8c602 ended `SIGNOFF OPEN cowes_gemv (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels`. Setup is -292.7 ps at SS (95 of 22,417 endpoints; -5.6 ps at TT, met at FF) and hold -342.2 ps at FF (875 endpoints), both in the arbitration cluster: the grant loop's pop into a request queue's clock-gate enable, which the detailed route's detours cost some 210 ps after global route had it at -81.1 ps, and scan and data inputs of the queues' head registers, whose gated clock trees span the middle channel and arrive up to 1,035.8 ps (flat) after the clock port. The routing check lists 9,426 violations (1,371 shorts, 957 of them on M2; 2,743 end-of-line keep-outs on M2, 2,122 spacing markers on M4), nearly all in the middle channel. The GDS has 293 shorts, one of them between VDD and VSS; drc found markers in 20 of its 23 rules on 385 of the die's windows, nearly all in the middle channel; VDD drops 24.3% (170 mV at a clock buffer of a queue's gated tree in the middle channel, most likely through the routed short between VDD and VSS) and VSS 1.82%, against 1.5%. The port registers' clocks now pass (28.8 ps from the mean at SS against 58.8). `levels` was open because the partition rebuilt in run 39 had not been signed off again on its own GDS, so that run's power (13.7 mW) counts the top's own cells only; the partition's whole run on that GDS then gave `SIGNOFF PASS lane_bank: 28 passed` with run 33's figures, and `levels` alone passes since (record 024). Clock-pin slew is 767.8 ps at TT against 60 (202 pins), and 877 pins are over the 320 ps slew limit at SS. Power, crossings, equiv, gatesim, mutants, corners, sdc, constrained, exceptions, grid, macros and parasitics pass. Run 29 (run 28's partition, sign-off at commit 477d974) had -948.5 ps of setup, -712.3 ps of hold, 9,028 routing violations and 370 shorts.
+- The top (run 40, record 024) is routed and streamed to GDS with the eight partitions merged, but dirty. Its whole run at commit 6b8c602 ended `SIGNOFF OPEN cowes_gemv (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels`. Setup is -292.7 ps at SS (95 of 22,417 endpoints; -5.6 ps at TT, met at FF) and hold -342.2 ps at FF (875 endpoints), both in the arbitration cluster: the grant loop's pop into a request queue's clock-gate enable, which the detailed route's detours cost some 210 ps after global route had it at -81.1 ps, and scan and data inputs of the queues' head registers, whose gated clock trees span the middle channel and arrive up to 1,035.8 ps (flat) after the clock port. The routing check lists 9,426 violations (1,371 shorts, 957 of them on M2; 2,743 end-of-line keep-outs on M2, 2,122 spacing markers on M4), nearly all in the middle channel. The GDS has 293 shorts, one of them between VDD and VSS; drc found markers in 20 of its 23 rules on 385 of the die's windows, nearly all in the middle channel; VDD drops 24.3% (170 mV at a clock buffer of a queue's gated tree in the middle channel, most likely through the routed short between VDD and VSS) and VSS 1.82% (3.03%, in u_part7, once the partitions' current is counted), against 1.5%. The port registers' clocks now pass (28.8 ps from the mean at SS against 58.8). `levels` was open because the partition rebuilt in run 39 had not been signed off again on its own GDS, so that run's power (13.7 mW) counts the top's own cells only; the partition's whole run on that GDS then gave `SIGNOFF PASS lane_bank: 28 passed` with run 33's figures, and `levels` alone passes since (record 024). Clock-pin slew is 767.8 ps at TT against 60 (202 pins), and 877 pins are over the 320 ps slew limit at SS. Power, crossings, equiv, gatesim, mutants, corners, sdc, constrained, exceptions, grid, macros and parasitics pass. Run 29 (run 28's partition, sign-off at commit 477d974) had -948.5 ps of setup, -712.3 ps of hold, 9,028 routing violations and 370 shorts.
 
 RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI at cbede5a repeats them), the partition's from run 28 (layout of commit bea38a3; its whole sign-off again at commits df6d1f6 and fb08625, figures in runs/signoff.csv, flat timing and targets on the same database), and the top's from run 40 (layout of commits da3fd77 and fd85120 on run 39's partition, whole sign-off at commit 6b8c602, flat timing and targets on the same database); run 29's (layout of commit bea38a3, whole sign-off at commit 477d974) are the earlier ones. The delivered partition's figures are run 33's (the ECO at commit 9628720, its whole sign-off at commit 5fa76e7, runs/signoff.csv); run 28's are those of the partition before the ECO. Run 35 (commit 4ec068a, record 022) rebuilt both levels and routed the top with its clock trunk routed first: -379.1 ps setup at global route (TNS -26,966 ps; run 29 -869.3 ps), overflow 827, 7,174 violations after the detailed route's two passes, -377.7 ps setup and -559.2 ps hold in the flow's finish report; the top has not been signed off on it, so the top's sign-off figures stay run 29's. Run 39 (commits fd85120 and 2262708, record 023) rebuilt both levels again, the partition with the same route and slack, and the top with repeaters on the clock feeds that its tree moves to early trunk nets: its tree leaves 861 hold endpoints (scan inputs -141.5 ps) where the same flow without the repeaters left 2,609 (trial run 36), and its global route reads -265.8 ps of setup (TNS -13,426 ps), -433.4 ps of hold and 807 units of overflow; its detailed route left 38,159 violations after the first pass (run 35: 38,093) and its second pass was still running when this session's time ran out, so run 39's top has no GDS or sign-off figures. Run 40 (commit da3fd77, record 024) took run 39's tree and trunk through a global route with a setup repair on its parasitics (buffer removal skipped, which had stopped run 39's with GRT-0228): -81.1 ps of setup there (TNS -302 ps), then two detailed-route passes (7,694 violations), finish, GDS and the whole sign-off. The top's placement trial (run 32) ran at commit da6ce3f and changed none of the top's figures. runs/runs.rst lists every run.
 
@@ -28,7 +28,7 @@ RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI 
 | pins | streams north, AXI west, clock southwest | as planned at both levels (make targets-lane_bank, targets-cowes_gemv) | 28, 15 |
 | clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS; routed top with its partitions 1,035.8 ps and 496.1 ps at SS (789.0 ps and 449.4 ps at FF), behind the queues' gated clock trees (make flat-timing; run 29: 1,379.5 ps and 842.2 ps) | 28, 40 |
 | partition clock budget (plan) | 190 ps and 25 ps | 241.7 ps mean arrival at the port registers in sign-off, 40.7 ps of skew flat | 28 |
-| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% (VSS; VDD 1.13%) in sign-off (run 33); routed top VDD 24.3% (at a clock buffer of a queue's gated tree, most likely through its routed VDD-VSS short) and VSS 1.82% (run 40; run 29: 32.4% and 3.03%) | 33, 40 |
+| static IR drop | 3% in all, 1.5% per level | lane_bank 1.15% (VSS; VDD 1.13%) in sign-off (run 33); routed top VDD 24.3% (at a clock buffer of a queue's gated tree, most likely through its routed VDD-VSS short) and VSS 3.03% in u_part7 with the partitions' current counted (run 40, signoff --only ir; 1.82% in the whole run, which counted them at 0; run 29: 32.4% and 3.03%) | 33, 40 |
 | power on the workload | | lane_bank 39.6 mW at TT (runs 28 and 33); cowes_gemv 330.1 mW with its eight partitions at 39.56 mW each (run 40, the power check alone after the partition's run; 13.7 mW, the top's own cells, in the whole run, which counted the partitions at 0; run 29: 330.5 mW) | 33, 40 |
 | layers | partitions M1-M6, top M1-M7 | lane_bank signals on M2 to M5, supply straps up to M6 | 28 |
 | cells (estimates) | 26,000 and 18,000 | 33,200 and 47,318 at synthesis, the corrected planned sizes | 28, 29 |
@@ -55,7 +55,7 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 - in the partition's rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
-- the top's detailed route (7,694 violations after two passes in run 40; sign-off's routing check 9,426 with 1,371 shorts), the LVS shorts that it leaves (293, one between VDD and VSS), drc (20 of 23 judged rules fail in the 385 windows checked), IR drop (VDD 24.3%, VSS 1.82%, against 1.5%), clock-pin slew (767.8 ps at TT against 60, on the request queues' gated trees) run 29's clock port skew (405 ps) passes in run 40; the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
+- the top's detailed route (7,694 violations after two passes in run 40; sign-off's routing check 9,426 with 1,371 shorts), the LVS shorts that it leaves (293, one between VDD and VSS), drc (20 of 23 judged rules fail in the 385 windows checked), IR drop (VDD 24.3%, VSS 3.03% with the partitions counted, against 1.5%), clock-pin slew (767.8 ps at TT against 60, on the request queues' gated trees) run 29's clock port skew (405 ps) passes in run 40; the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
 - the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there; clock_trunk_6, 155 um between its pins, climbs to the north band and back in runs 29 and 32 alike, so the trunk needs tracks held for it before global route); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped Since run 35 the trunk is routed first and no longer detours (clock_trunk_6 157.3 um), but the top's registers' clocks spread 261.4 ps after its tree and the top is not yet signed off on that route (record 022).
 - the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
 - the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself In run 35, with the trunk routed first, all 41 trunk nets keep the rule (record 022).
