@@ -83,7 +83,7 @@ cowes_gemv-floorplan: $(COWES_GEMV_OUT)/floorplan.odb
 
 # PLACEMENT
 $(COWES_GEMV_OUT)/place.hash: $(COWES_GEMV_OUT)/floorplan.hash FORCE
-	$(call cowes_gemv_stamp,flow/cowes_gemv/regions.tcl flow/cowes_gemv/repeaters.tcl flow/cowes_gemv/place.tcl flow/common/buffers.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
+	$(call cowes_gemv_stamp,flow/cowes_gemv/regions.tcl flow/cowes_gemv/repeaters.tcl flow/cowes_gemv/gather.tcl flow/cowes_gemv/place.tcl flow/common/buffers.tcl,/^# PLACEMENT/$(COMMA)/^# CLOCK TREE/p)
 
 $(COWES_GEMV_OUT)/placed.odb: $(COWES_GEMV_OUT)/place.hash $(COWES_GEMV_OUT)/floorplan.odb
 	$(COWES_GEMV_ORFS) clean_place

@@ -73,6 +73,11 @@ export REGION_STRIP ?= 8.64
 # repair_design aims 20% under the slew and capacitance limits, for the detours that the congested middle channel
 # gives routed nets; the partition needed the same margin (run 20).
 export SLEW_MARGIN = 20
+# Clock gates whose flops the global placer spreads over more than GATHER_SPAN um (half-perimeter) are gathered with
+# their flops at the flops' median after global placement (flow/cowes_gemv/gather.tcl): the request queues' head gates,
+# whose gated trees detoured through the middle channel in run 40 (record 024). GATHER_GATES = '' turns it off.
+export GATHER_GATES ?= u_arb_cluster/g_queue*
+export GATHER_SPAN = 100
 export CAP_MARGIN = 20
 
 # CLOCK TREE

@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] .. common buffers.tcl]
 source [file join [file dirname [file normalize [info script]]] repeaters.tcl]
+# Before the chains, which are stitched by location.
+source [file join [file dirname [file normalize [info script]]] gather.tcl]
 
 proc output_net {block iterm} {
   set net [$iterm getNet]

@@ -55,10 +55,9 @@ Closed:
 
 Open, each with its figure in signoff/pending:
 - in the partition's rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
-- the top's detailed route (7,694 violations after two passes in run 40; sign-off's routing check 9,426 with 1,371 shorts), the LVS shorts that it leaves (293, one between VDD and VSS), drc (20 of 23 judged rules fail in the 385 windows checked), IR drop (VDD 24.3%, VSS 3.03% with the partitions counted, against 1.5%), clock-pin slew (767.8 ps at TT against 60, on the request queues' gated trees) run 29's clock port skew (405 ps) passes in run 40; the cut counts against its global route fail at the cluster's edges (153% and 163% of the usable tracks, limit 80%), because the cluster's 3,165 um2 of cells, 62% of it request queues, cannot sit near the channel crossing and its own wiring runs along the channel (record 020); holding the return crossbar in the bands moved the cluster to the die's centre and raised global route overflow from 586 to 3,897 (run 32, record 021), so the flow keeps run 29's placement
-- the top's clock: three trunk segments in the middle channel detour around its congestion at global route and take 220 to 300 ps each (-869.3 ps of setup there; clock_trunk_6, 155 um between its pins, climbs to the north band and back in runs 29 and 32 alike, so the trunk needs tracks held for it before global route); the gated branches spread 468.7 to 647.2 ps after the tree; hold at -76.9 ps where the capped repair stopped Since run 35 the trunk is routed first and no longer detours (clock_trunk_6 157.3 um), but the top's registers' clocks spread 261.4 ps after its tree and the top is not yet signed off on that route (record 022).
-- the top's timing: the arbitration cluster's wiring in the 12 um middle channel detours around its own congestion; the scan inputs' functional-mode timing into the first partition, -106.2 ps after the tree
-- the top's designed trunk keeps its double-width rule outside the middle channel's centre only: inside it the rule is taken off before global routing (24 of 42 trunk nets), where the router would otherwise drop it itself In run 35, with the trunk routed first, all 41 trunk nets keep the rule (record 022).
+- the top's routing: the detailed route's two passes leave 7,694 violations (run 40), sign-off's routing check lists 9,426 with 1,371 shorts, nearly all in the 12 um middle channel, where the arbitration cluster's own wiring needs 154% and 164% of the usable tracks at its west and east edges (routing-cuts, limit 80%); the LVS shorts that it leaves (293, one between VDD and VSS) and drc (20 of 23 judged rules fail in the 385 windows checked) follow from it; holding the return crossbar in the bands raised global route overflow from 586 to 3,897 (run 32, record 021)
+- the top's timing and clocks (run 40): setup -292.7 ps at SS, hold -342.2 ps at FF, clock-pin slew 767.8 ps at TT against 60, 877 pins over the 320 ps slew limit at SS, flat clock insertion 1,035.8 ps and skew 496.1 ps against 595 ps and 100 ps, on or through the request queues' gated clock trees, which span the middle channel and detour there (record 024); shift-mode output setup -505.0 ps (core_rst_n to m_axis_delta_tvalid)
+- the top's IR drop: VDD 24.3% (most likely through the routed VDD-VSS short) and VSS 3.03% with the partitions counted, against 1.5% per level
 - the partition's own clock budget of the plan (241.7 ps against 190 ps)
 - one surviving mutant in the R FIFO's reset handshake, which no port shows, and three survivors of the partition's sign-off draw (29, 95, 97) that are most likely equivalent in the design, argued and not proven; 29 (the token-end pulse during a reset) cannot reach a port because the reset synchronizer holds every partition in reset for at least two edges, and the reset sweep added to the core_reset run for it catches a stronger form of the fault only (record 020)
 
