@@ -78,6 +78,9 @@ export SLEW_MARGIN = 20
 # whose gated trees detoured through the middle channel in run 40 (record 024). GATHER_GATES = '' turns it off.
 export GATHER_GATES ?= u_arb_cluster/g_queue*
 export GATHER_SPAN = 100
+# Each block four times its cells' area and four times as long as wide (run 42, record 025).
+export GATHER_AREA = 4
+export GATHER_ASPECT = 4
 export CAP_MARGIN = 20
 
 # CLOCK TREE
