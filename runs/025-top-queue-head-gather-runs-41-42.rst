@@ -59,3 +59,69 @@ The global route's overflow sits in the middle channel: of the 1,433 overflow un
 places, 582 are between x 180 and 220 um and 333 between x 260 and 300 um (y 130 to 170 um), where four of the
 gathered blocks (queues 2, 3, 6 and 7, at x 183 to 203 um) stand: each block's 34 outputs leave it towards all eight
 bank arbiters, so that their pins, which the placer had spread along the channel, now leave a few square microns.
+
+Run 41: detailed route, finish and GDS
+--------------------------------------
+
+``make cowes_gemv-final COWES_GEMV_CORES=12`` on run 41's global route (09:07 to 11:13). The detailed route's two
+passes: 42,970 violations after pass 0 (run 40: 39,104) and 10,385 after pass 1 (run 40: 7,694), 1 h 46 min in
+all; after pass 1, 2,227 shorts (1,408 on M2, 499 on M4, 247 on M3), 4,498 end-of-line keep-outs (3,395 on M2),
+1,585 metal spacing markers and 878 end-of-line markers on M2. The flow's finish report: setup ``-248.662`` ps, TNS
+``-4362.33`` ps, hold ``-150.024`` ps (TNS -55,316 ps), clock skew 436.9 ps for setup and 488.7 ps for hold, 696
+pins over the slew limit, design area 136,098 um2 (run 40: -292.70 ps, -4,740 ps, -355.95 ps, 544.7 ps, 877 pins).
+runs/cowes_gemv_run41.png shows its GDS (scripts/gds_picture.py, 800 pixels), with the same olive area of the top's
+M7 over the middle partitions as run 40's.
+
+Run 41: flat timing
+-------------------
+
+``make flat-timing`` on run 41's routed top with its eight partitions (377,981 cells, 61,512 flops of which 52,528 in
+the partitions), the figures of run 40 in brackets:
+
+- functional mode, SS: setup -325.2 ps, TNS -14,706.4 ps (-325.0 ps); hold -96.8 ps (-356.0 ps); clock insertion
+  819.8 ps at ``u_arb_cluster/g_compare[2].g_other[1].g_pair.u_match/equal`` (1,035.8 ps, at a queue's head
+  register); skew 294.0 ps (496.1 ps); all four fail;
+- functional mode, FF: setup +132.8 ps; hold -155.6 ps, TNS -37,521.2 ps (-342.2 ps); insertion 587.3 ps, which
+  passes the 595 ps limit (789.0 ps); skew 249.2 ps (449.4 ps), from 338.1 ps at
+  ``g_queue[4].u_queue/head_row[0]``, a gathered register, to 587.3 ps.
+
+The worst setup path is no longer in the grant loop: it runs from ``u_part7/u_lane/u_stats/send_word[0]`` through the
+partition's delta output to ``u_delta_egress/collect_q[76]``, from the die's southeast partition to the delta
+egress, with a 152.4 ps slew on the net out of the partition's port buffer and 108 ps in the AO22 that it drives. The
+worst hold ends at ``u_arb_cluster/g_bank[4].u_arbiter/cmd_row[28]``, a bank arbiter's command register in the
+middle channel.
+
+Run 42: longer, sparser blocks, to global route
+-----------------------------------------------
+
+To spread the gathered registers' pins, gather.tcl was changed so that each block is GATHER_AREA (4) times its cells'
+area and GATHER_ASPECT (4) times as long as wide, its cells on an even grid over it, laid along its channel (of the
+two ways round, the one that overlaps the partitions less), and a block whose place another gathered block already
+holds moves along the channel by its own length. The change ran in a separate checkout of commit 356e2dc with its
+own build folder (copies of run 41's synthesis, floorplan, partition and views), 3 threads, beside run 41's
+detailed route; its code was then committed unchanged with its comments and settings as commit 5bf928c. A first
+start of that checkout's make began the partition's ECO, since the fresh checkout's files were newer than the
+partition's results, and was stopped within a minute, before it had written anything but its log; the checkout's
+files were then dated back and the partition copied into its build folder.
+
+``gather: 8 of 96 named clock gates gathered``, blocks of 14.2 by 3.6 um: queues 2, 3, 6 and 7 along the middle
+channel (queue 3 moved from x 185.4 to 213.8 um and queue 7 from 199.8 to 185.6 um, off blocks already placed), and
+queues 0, 1, 4 and 5 upright in the vertical channel at x 163 um (queue 5 moved from y 118.6 to 132.8 um). Detailed
+placement: max displacement 57.6 um, design area 135,058 um2. The tree step: 278 delay buffers, hold repair found
+9,073 endpoints, inserted 6,720 buffers and stopped at its cap; ``worst slack max -81.37``; the top's registers'
+clocks at 445.0 to 601.9 ps at SS.
+
+Global route with the setup repair: overflow 1,358 (M6 804, M2 304, M4 244, M5 3, M7 2, M3 1), ``trunk wires: 52 of
+52``; before the repair ``worst slack max -369.54``, ``tns max -24021.07``; after it ``worst slack max -41.07``,
+``worst slack min -153.56``, ``tns max -132.13``. Read again by the scratch script: setup 28 endpoints (register data
+inputs -80.5 ps, one partition scan input -61.9 ps, clock gate enables -53.4 ps), hold 285 endpoints (data inputs
+-195.0 ps, 204 of them; scan inputs -142.5 ps, 81). The congestion report places 1,280 overflow units, 490 of them
+between x 180 and 220 um and 284 between x 260 and 300 um in the middle channel (run 41: 582 and 333). The worst hold
+path ends at a bank arbiter's command register (``g_bank[5].u_arbiter/cmd_row[20]``) whose leaf of clock_tap_2_1
+takes 207.2 ps at FF for 31.0 fF, a leaf net that detours in the middle channel; the launch register (``u_arb_cluster/mh_row_q[20]``,
+behind the cluster's clock gate ``_379_``) gets its clock 304.7 ps earlier. Run 42 was not routed in detail: with the top's whole
+sign-off of run 41 on eleven threads, its detailed route would not have ended in this session.
+
+Against run 40 at the same point (-81.1 ps, -433.4 ps, overflow 807), run 42 is better in setup and hold and worse in
+overflow; against run 41 it is better in setup and overflow and 31 ps worse in hold. The flow's settings are now run
+42's.

@@ -436,3 +436,23 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 7,694 (router)
      - 136,105 (design area, finish)
      - 024-top-global-route-setup-repair-and-run-40.rst
+   * - 41
+     - cowes_gemv
+     - each request queue's head register gathered with its clock gate after global placement, in a square block (commit 356e2dc); tree, trunk, global route with the setup repair (-229.7 ps there, hold -122.2 ps), two detailed-route passes, finish, GDS, flat timing (record 025)
+     - -248.7 (finish report; flat -325.2)
+     - -4,362 (finish report)
+     - -150.0 (finish report; flat -155.6 FF)
+     - 1,504
+     - 10,385 (router)
+     - 136,098 (design area, finish)
+     - 025-top-queue-head-gather-runs-41-42.rst
+   * - 42
+     - cowes_gemv
+     - trial to global route: the gathered blocks four times their cells' area and four times as long as wide, along their channel (settings committed as 5bf928c); -41.1 ps after the setup repair, hold -153.6 ps (record 025)
+     - -41.1 (global route, after repair)
+     - -132 (global route)
+     - -153.6 (global route)
+     - 1,358
+     - not routed in detail
+     - 135,058 (design area, placement)
+     - 025-top-queue-head-gather-runs-41-42.rst
