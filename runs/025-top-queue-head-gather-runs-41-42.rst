@@ -125,3 +125,50 @@ sign-off of run 41 on eleven threads, its detailed route would not have ended in
 Against run 40 at the same point (-81.1 ps, -433.4 ps, overflow 807), run 42 is better in setup and hold and worse in
 overflow; against run 41 it is better in setup and overflow and 31 ps worse in hold. The flow's settings are now run
 42's.
+
+Run 41: whole sign-off
+----------------------
+
+``signoff run signoff/cowes_gemv.toml -j 11 --record`` at commit 979beec on run 41's final database and GDS, with
+the partition's sign-off of run 39's GDS in place (so the partitions count with their 39.56 mW and their current).
+Passed: lock, design, bench, size, structure, coverage, equiv, rtl, crossings, gatesim, mutants, placement, power,
+grid, parasitics and corners. Open, against run 40's whole run:
+
+- slack: setup -203.6 ps at SS (74 of 22,417 endpoints, ``g_compare[7].g_other[3].g_pair.u_match/equal`` to
+  ``g_queue[3].u_queue/_2312_/ENA``), met at TT (run 40: -5.6 ps) and FF; hold -118.7 ps at SS (303 endpoints,
+  ``u_part6/req_row[4]`` to ``g_queue[6].u_queue/head_request[5]``), -132.4 ps at TT (538) and -155.6 ps at FF (859,
+  ``g_queue[4].u_queue/head_row[1]`` to ``g_bank[1].u_arbiter/cmd_row[1]``); run 40: -292.7, -356.0, -342.9 and
+  -342.2 ps; the pulse-width misses of run 40 (17, -249.3 ps) are gone; shift-mode output setup -544.2 ps at SS
+  (``core_rst_n`` to ``m_axis_delta_tvalid``, run 40 -505.0 ps);
+- electrical: 696 pins over the 320 ps slew limit at SS, 311 at TT and 289 at FF (run 40: 877, 418, 388), the worst
+  ``u_arb_cluster/place16456/A`` at 930.7 ps, a data net in the middle channel, no longer a clock pin; one pin over
+  the capacitance limit (``place16457/Y``, 92.93 fF against 92.16);
+- lvs: 314 shorts, one of them joining VDD, VSS, ``alloc_bank[0]`` and ``alloc_bank[2]`` (run 40: 293);
+- drc: 21 of 24 judged rules fail on the 385 windows checked (M4.AUX.3 622, M4.S.1 554, M4.S.2 211, M5.AUX.3 54,
+  M4.W.3 52, M3.S.1 26, M5.W.3 22, M5.S.2 18 and more; run 40: 20 of 23), nearly all at y 145 to 154 um;
+- ir: VDD 4.98% (34.9 mV at ``place18562``, 242.0 269.7 um, in the north band) and VSS 3.03% (21.2 mV in u_part7),
+  against 1.5% (run 40's whole run: VDD 24.3% at a clock buffer of a queue's gated tree, VSS 1.82% with the partitions
+  at 0 mW; 3.03% with them counted);
+- routing: 4 of 40 items pass; the check's violation list has 12,506 lines, 2,255 of them shorts, nearly all in the
+  middle channel;
+- clocks: 14 of 16 items pass; clock-pin slew 86.2 ps at TT against 60 on 25 of 10,097 pins, the worst
+  ``u_miss_collector/record_lane[0]`` (run 40: 767.8 ps on 202 pins, at the queues' head registers).
+
+The verdict, after 2 h 6 min: ``SIGNOFF OPEN cowes_gemv (not signed off): 22 passed; open: routing, ir, drc, lvs,
+slack, clocks, electrical``; levels passes. Power on the workload 328.9 mW (runs/signoff.csv, written by --record).
+CI (.ci/run from a fresh clone, empty HOME, 3 threads beside the sign-off): 12 passed, 0 failed at commit 630da98,
+and at 356e2dc beside run 41's global route.
+
+Next steps
+----------
+
+1. Take run 42 (the flow's settings now) through the detailed route and the whole sign-off; at its global route it
+   had the best setup of the three (-41.1 ps), and hold 31 ps worse than run 41's.
+2. The remaining hold and slew misses sit on clock leaves and data nets that detour in the middle channel (the worst
+   hold path at run 42's global route: a leaf of clock_tap_2_1 taking 207.2 ps at FF for 31 fF). Routing the
+   channel's clock leaf nets ahead of the global route, as the trunk is, would hold their tracks; the trial of record
+   024 stopped in the router (GRT-0226) with 107 such nets, so the nets need adding through the router's own calls.
+3. A scripted ECO stage on the routed top's extracted parasitics for the last setup and hold endpoints, once the
+   route is close to clean.
+4. The middle channel's congestion (158% and 161% of its usable tracks at the cluster's edges) stays the structural
+   issue; gathering the heads moved overflow into their blocks' surroundings (M6 481 to 781 and 804 units).
