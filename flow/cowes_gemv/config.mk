@@ -121,6 +121,9 @@ GRT_SETUP_REPAIR ?= 1
 ifeq ($(GRT_SETUP_REPAIR),1)
 export POST_GLOBAL_ROUTE_TCL = $(HERE)/grt_post.tcl
 endif
+# Hold margin of the hold repair on the global route's parasitics (flow/cowes_gemv/grt_post.tcl), in ps: the partition
+# ECO's margin.
+export GRT_HOLD_MARGIN = 5
 # The kit's LEF has no antenna rules, so antenna repair has nothing to do; after a global route that kept overflow, its
 # pass left no routes behind, and the stage stopped on the next parasitic estimate (EST-0005, runs 23 and 24).
 export SKIP_ANTENNA_REPAIR = 1

@@ -1,4 +1,4 @@
-# SETUP REPAIR ON GLOBAL ROUTE PARASITICS
+# REPAIR ON GLOBAL ROUTE PARASITICS
 # The repair after the clock tree sees placement parasitics only. Routed globally, the long links of the arbitration
 # cluster in the congested middle channel take their detours: in the trial on the partition's clock tree views (run 36)
 # setup fell from the tree's -44 ps to -310.6 ps at global route (402 endpoints, TNS -29,903 ps), a queue's read
@@ -15,13 +15,33 @@ estimate_parasitics -global_routing
 puts "grt: before the setup repair"
 report_worst_slack -max
 report_tns
+#
+# SLEW, SETUP AND HOLD ON GLOBAL ROUTE PARASITICS
+# The tree's repair saw placement parasitics, and the routed top of run 41 kept 696 pins over the slew limit and hold
+# misses of -150.0 ps, all on nets that detour in the middle channel. On run 42's global route (after this hook's setup
+# repair) slew and capacitance repair took the pins over the limit from 599 to 106 (414 buffers, 81 s on 3 threads)
+# and a hold repair capped at 2% more cells took hold from -195.0 to -79.7 ps with 83 buffers (340 s), but setup fell
+# from -80.5 to -118.2 ps with the setup repair run ahead of them (scratch run, record 026). So slew goes first, setup
+# second and hold last, all in one incremental global route. Hold uses the partition ECO's margin of 5 ps
+# (GRT_HOLD_MARGIN) and the HB delay cells, as the tree's hold repair does (flow/cowes_gemv/cts_post.tcl); what the
+# slew, setup and hold repairs leave stands in the detailed route's and sign-off's reports. Clock nets are not
+# repaired here: the tree's leaves over the limit stand in sign-off's clocks check.
 set_dont_use $::env(DONT_USE_CELLS)
 ::cowes_global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 400 -verbose
+set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_*}]
+if {[llength $delay_cells] == 0} { error "grt: no HB delay cells in the libraries" }
+unset_dont_use $delay_cells
+if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+  puts "grt: hold repair stopped: $message"
+}
+set_dont_use $delay_cells
+global_connect
 detailed_placement
 ::cowes_global_route -end_incremental -allow_congestion -verbose
 estimate_parasitics -global_routing
-puts "grt: after the setup repair"
+puts "grt: after the slew, setup and hold repairs"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
