@@ -58,6 +58,14 @@ set_output_delay {*}$noc_outside -min 0 $noc_outputs
 # and they carry no clock, so they are bounded to half the shift period without a hold check.
 set_max_delay [expr {$period / 2}] -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]
+# With the synchronizers bypassed, each reset also reaches stream and AXI outputs through the gates that hold their
+# valid and ready low in reset (u_delta_egress, u_act_ingress, u_axi_read_master), port to port: the four outputs
+# below, the only ones that fail at the end of a reset's path in sign-off's shift-mode setup report of run 41. The
+# bound above less those outputs' half-period output delay left such a path 0 ps (-544.2 ps at SS, core_rst_n to
+# m_axis_delta_tvalid through 0.54 ns of buffers and one AND2). These paths get the whole shift period less the
+# output delay, as any port-to-port path with no input delay does; the bound and the missing hold check stay.
+set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {m_axis_delta_tvalid s_axis_act_tready}]
+set_max_delay $period -ignore_clock_latency -from [get_ports noc_rst_n] -to [get_ports {m_axi_arvalid m_axi_rready}]
 
 # CLOCK CROSSINGS
 # core_clk and noc_clk stay asynchronous in shift. Functional paths between them end on a synchronizer's first stage,
