@@ -2,10 +2,10 @@
 # The designed core_clk trunk (flow/cowes_gemv/cts_pre.tcl) is routed in detail on its own, after the clock tree and
 # before the global route of every other net. The global router keeps the wires and guides of a net routed in detail
 # and routes the others around them, so the trunk takes its tracks before the arbitration cluster's nets fill the
-# middle channel. Only a repair after the global route that changes one of a net's cells takes its wires off (seen on
-# the flow's gcd example, where a clock net lost its wires to a buffer of the repair and was routed again with the
-# rest); the top's global route stage runs no repair (SKIP_INCREMENTAL_REPAIR), and scripts/trunk_wires.tcl reports the
-# trunk's wires after the global and the detailed route. The detailed route of every net starts from the trunk's wires
+# middle channel. A repair after the global route can take a trunk net's wires off: on the flow's gcd example a clock
+# net lost its wires to a buffer of the repair and was routed again with the rest, and in run 43 the incremental route
+# of the top's own repairs (flow/cowes_gemv/grt_post.tcl) took them off three trunk nets whose buffers had not moved
+# (record 026). scripts/trunk_wires.tcl reports the trunk's wires after the global and the detailed route. The detailed route of every net starts from the trunk's wires
 # and may rework them where it has to. Routed with
 # the rest, the H-tree segments in the middle channel detoured over the partitions to the north band and back and lost
 # their double-width rule: clock_trunk_6, 155 um between its pins, had 673 um of guides and 274 ps of wire delay
