@@ -456,3 +456,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - not routed in detail
      - 135,058 (design area, placement)
      - 025-top-queue-head-gather-runs-41-42.rst
+   * - 43
+     - cowes_gemv
+     - run 42's placement and tree (commit 5bf928c) with slew, setup and hold repair on the global route's parasitics (commit 61fad75): -53.4 ps and hold -37.1 ps there; two detailed-route passes, finish, GDS, flat timing and sign-off's timing checks (record 026)
+     - -245.2 (finish report)
+     - -18,865 (finish report)
+     - -90.2 (finish report)
+     - 1,358
+     - 35,424 (router)
+     - 136,316 (design area, finish)
+     - 026-top-global-route-slew-and-hold-repair-run-43.rst
