@@ -26,9 +26,51 @@ report_tns
 # (GRT_HOLD_MARGIN) and the HB delay cells, as the tree's hold repair does (flow/cowes_gemv/cts_post.tcl); what the
 # slew, setup and hold repairs leave stands in the detailed route's and sign-off's reports. Clock nets are not
 # repaired here: the tree's leaves over the limit stand in sign-off's clocks check.
+#
+# NO REPAIR BUFFER IN THE MIDDLE CHANNEL
+# In run 43 the slew and hold repair added 449 buffers, and the nets across the middle channel's cuts at the
+# cluster's edges rose from 450 and 462 (run 42) to 501 and 483; its detailed route left 35,424 violations against run
+# 41's 10,385, nearly all in that channel (record 026). So the slew and capacitance repair leaves alone every net
+# whose global route enters the middle channel (between the two partition rows, over the die's width): such nets are
+# marked dont_touch for the repair and released after it (nets already dont_touch are left as they are). Setup and hold repair are not limited (run 42's setup repair
+# left the cuts at 159% and 165%, and run 43's hold repair added 13 buffers). What they keep over the limits stands in the reports.
+set block [ord::get_db_block]
+set row_tops {}
+set row_bottoms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_bank"} continue
+  lappend row_tops [[$inst getBBox] yMax]
+  lappend row_bottoms [[$inst getBBox] yMin]
+}
+set row_tops [lsort -integer -unique $row_tops]
+set row_bottoms [lsort -integer -unique $row_bottoms]
+if {[llength $row_tops] != 2 || [llength $row_bottoms] != 2} { error "grt: the partitions do not stand in two rows" }
+set channel_bottom [lindex $row_tops 0]
+set channel_top [lindex $row_bottoms 1]
+set channel_nets {}
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set guides [$net getGuides]
+  if {[llength $guides]} { incr guided }
+  foreach guide $guides {
+    set box [$guide getBox]
+    if {[$box yMax] > $channel_bottom && [$box yMin] < $channel_top} {
+      lappend channel_nets $net
+      break
+    }
+  }
+}
+if {$guided == 0} { error "grt: no net has global route guides" }
+puts [format "grt: %d of %d routed signal nets enter the middle channel (y %.2f to %.2f um) and are left out of the slew repair" \
+  [llength $channel_nets] $guided [ord::dbu_to_microns $channel_bottom] [ord::dbu_to_microns $channel_top]]
+#
 set_dont_use $::env(DONT_USE_CELLS)
 ::cowes_global_route -start_incremental
+# The resizer's dont_touch is the database net's flag (set_dont_touch sets it); names with brackets would be patterns.
+foreach net $channel_nets { $net setDoNotTouch 1 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+foreach net $channel_nets { $net setDoNotTouch 0 }
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 400 -verbose
 set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_*}]
 if {[llength $delay_cells] == 0} { error "grt: no HB delay cells in the libraries" }
