@@ -72,8 +72,14 @@ hold repair (45 buffers)                479         482         -51.42 ps, hold 
 ======================================  ==========  ==========  ========================
 
 The hold repair, with 45 buffers, adds 22 and 20 nets across the cuts, more than the other two together, and takes
-10 ps of setup. Its endpoints are the cluster's registers, whose clock leaves detour in the channel, and a hold buffer
-on a net with loads on both sides of a cut would leave two nets across it (reasoning, not traced net by net).
+10 ps of setup. Its endpoints are the cluster's registers, whose clock leaves detour in the channel.
+
+A second scratch script read run 44's global route and the trunk database before it, and sorted the nets across the
+two cut lines by whether any of their cells is new since the trunk stage: 466 and 477 of them join old cells only,
+and only 6 and 2 touch a new hold buffer and 6 and 0 a new setup buffer. Against the 442 and 454 nets before any
+repair, the rise is therefore in old nets whose routes the hook's incremental route changed (cells moved by the
+detailed placement after the repairs, or routes ripped up and laid again through the crowded channel), not in the
+buffers' own nets; which of the two it is was not separated.
 
 Detailed route, finish and GDS
 ------------------------------
@@ -158,9 +164,10 @@ passed, 0 failed`` at commit 6941d43 in 17 min 15 s.
 Next steps
 ----------
 
-1. A hold repair at global route that keeps its buffers out of the middle channel, or one that repairs the cluster's
-   hold at the launching side, so that run 44's hold (-74.3 ps at FF) is kept with the cuts of the scratch trial
-   (162% and 165%); judge it by the cuts and the hold at global route, then route it in detail.
+1. Find what lays old nets across the cuts in the hook's incremental route (the detailed placement's moves around
+   the repairs' cells in the channel, or the router's rip-up), and keep the hook from doing it, so that run 44's hold
+   (-74.3 ps at FF) is kept with the cuts of the scratch trial (162% and 165%); judge it by the cuts and the hold at
+   global route, then route it in detail.
 2. The cluster's clock leaves that detour in the channel (setup skew 452.6 ps at finish, flat insertion 858.6 ps)
    are the cause behind the hold repair's buffers there: route the tree's middle-channel clock nets ahead of the
    global route like the trunk (record 024's trial stopped on GRT-0226 with 107 nets).
