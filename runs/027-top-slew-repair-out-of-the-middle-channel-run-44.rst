@@ -150,6 +150,9 @@ not used, and the routing check ran again alone in a folder of its own.
 - clocks, 14 of 16 items: clock-pin slew 374.8 ps at TT against 60 on 33 of 10,097 pins in both modes, the worst
   ``u_arb_cluster/g_compare[6].g_other[3].g_pair.u_match/equal``'s clock pin, as in run 43 (387.8 ps on 44 pins).
 
+That call took 45 min 43 s and ended ``SIGNOFF PARTIAL cowes_gemv (not signed off): 0 passed; open: routing, slack,
+clocks, electrical``; its own routing check also passed 4 of 44 items, as the separate one below.
+
 ``signoff run signoff/cowes_gemv.toml --only routing --out <scratch> -j 3`` (18 min 34 s): 4 of 44 items pass (no
 signal net open among 64,617, nothing outside the die, nothing above M7); its violation list has 20,966 lines, the
 shorts item counts 5,499 shorts (rule markers: 4,160 on M2, 1,049 on M4, 535 on M3, 103 on M6, 40 on M5, 1 on M7), and
