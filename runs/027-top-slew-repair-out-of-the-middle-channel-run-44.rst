@@ -79,7 +79,9 @@ two cut lines by whether any of their cells is new since the trunk stage: 466 an
 and only 6 and 2 touch a new hold buffer and 6 and 0 a new setup buffer. Against the 442 and 454 nets before any
 repair, the rise is therefore in old nets whose routes the hook's incremental route changed (cells moved by the
 detailed placement after the repairs, or routes ripped up and laid again through the crowded channel), not in the
-buffers' own nets; which of the two it is was not separated.
+buffers' own nets. A third scratch script compared the cells' places in the two databases: the hook moved 1,262 of
+73,916 old cells, 512 of them in the middle channel, and 2,683 nets touch a moved cell; whether the detailed
+placement's moves or the router's rip-up lays the old nets across the cuts was not separated.
 
 Detailed route, finish and GDS
 ------------------------------
