@@ -13,7 +13,7 @@ clock         period   pin                               use
 ``noc_clk``   1250 ps  middle of the west edge           AXI4 read master and the AXI halves of two FIFOs
 ============  =======  ================================  ====================================================
 
-The two clocks are asynchronous. Every path between them ends on a synchronizer's first stage, or on FIFO words that are read only after their pointer has passed a synchronizer, and these paths are bounded to one core period without clock latency and without a hold check. ``core_clk`` is balanced inside the block from its pin to every flop, with the insertion delay and skew budgets given in cowes-gemv specification, section Clock tree. ``noc_clk`` stays inside the west band.
+The two clocks are asynchronous. Either clock may run slower than its rated frequency. The crossings assume no ratio between the two clocks. Every path between them ends on a synchronizer's first stage, or on FIFO words that are read only after their pointer has passed a synchronizer, and these paths are bounded to one core period without clock latency and without a hold check. ``core_clk`` is balanced inside the block from its pin to every flop, with the insertion delay and skew budgets given in cowes-gemv specification, section Clock tree. ``noc_clk`` stays inside the west band.
 
 Resets
 ------
@@ -61,16 +61,16 @@ There are five chains. Chains 0 to 3 are on ``core_clk``. Each runs from ``scan_
 Views
 -----
 
-================  ==========================================================
+================  ======================================================================================
 view              content
-================  ==========================================================
+================  ======================================================================================
 GDS               the block with the partitions and SRAMs merged
 LEF               abstract with pins, M1 to M7 blockages and the M7 supply pins
 Liberty           timing model, one per corner (slow and fast)
 netlist           Verilog of the top with the partitions as cells
-SPEF              parasitics of the top, one per corner
+SPEF              parasitics of the top, one file for both corners (ASAP7 has one set of extraction rules)
 SDC               one per mode, functional and scan shift
-================  ==========================================================
+================  ======================================================================================
 
 The views will be built by make from a clean checkout.
 
@@ -82,4 +82,4 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its supply pins on M7 s
 Not yet done
 ------------
 
-The design is placed but not yet routed, and it is not signed off. The make target that builds the hand-off views is not yet in the build, so none of the views listed above exists yet. Every figure in these notes is a budget or a plan, not a result.
+The top is routed but not signed off. make builds the partition's Liberty and LEF (``make lane_bank-views``), but no Liberty or LEF of the top, and no make target builds the top's hand-off views listed above. The second revision, the fairness ECO of the bank arbiters' round-robin pointer, has not been started. Every figure in these notes is a budget or a plan, not a result.

@@ -58,12 +58,12 @@ set                [13:9]          32 sets
 tag                [35:14]         22 bits
 =================  ==============  =====================================================
 
-Inside the design a row is named by its 33-bit row address ``offset[35:3]`` and a block by its 30-bit block address ``offset[35:6]``. ``m_axi_araddr`` is ``{window, block address, 6'b0}``.
+Inside the design a row is named by its 33-bit row address ``offset[35:3]`` and a block by its 30-bit block address ``offset[35:6]``. ``m_axi_araddr`` is ``{window, block address, 6'b0}``. Row addresses count modulo ``2**33``, so a token's rows wrap to the bottom of the window.
 
 Configuration packets
 ---------------------
 
-A beat with ``s_axis_act_tuser`` = 1 is a configuration packet. Only its low 192 bits are read. The opcode is ``tdata[3:0]``.
+A beat with ``s_axis_act_tuser`` = 1 is a configuration packet. Only its low 192 bits are read. The opcode is ``tdata[3:0]``. Bits that a packet's opcode does not use, and ``tdest`` of a window packet or of an ignored opcode, are ignored.
 
 =======  ===================  ================================================================
 opcode   name                 effect
@@ -89,19 +89,19 @@ A base          [96:64]      row address of the first down-projection row
 B base          [160:128]    row address of the first up-projection row
 ==============  ===========  =================================================================
 
-Other bits are ignored. Lengths outside the ranges given are not supported.
+Lengths outside the ranges given are not supported.
 
 Each lane holds one running token and one pending configuration. A token configuration for a lane without a pending configuration is taken at once, also while the lane runs a token. A token configuration for a lane whose pending configuration has not yet started waits in the ingress register, which stalls the stream for every lane.
 
 A window packet has opcode 2 in ``[3:0]`` and the four high AXI address bits in ``[7:4]``. A window packet is held in the ingress register, so the stream stalls, and no lane is started while it is held. After a short settling time, and once every lane is idle with no request in flight and the miss handler is empty, the window register is written and every bank invalidates its 32 tag rows. The packet leaves the ingress register when the invalidation has finished, about 38 cycles after the write. Every read issued after the write uses the new window, also for tokens configured before the window packet. A window packet with an unchanged value is the way to flush the cache after host memory under a cached block has changed.
 
-A statistics packet is taken at once and never waits for its lane. The lane answers with one beat on the delta stream with ``tuser`` and ``tlast`` set. A delta beat that is waiting in the lane when the statistics beat would be granted goes first. The fields are taken when the beat is granted, and the hit latency and miss fields are then cleared. Bits ``[255:96]`` are zero.
+A statistics packet never waits for its lane's token. Every packet is answered with its own beat, and a lane holds up to four packets whose beat has not yet left it. A fifth packet for that lane stays in the ingress register, so the stream stalls until one of those beats has left the lane. The lane answers each packet with one beat on the delta stream with ``tuser`` and ``tlast`` set. A delta beat that is waiting in the lane when the statistics beat would be granted goes first. The fields are taken when the beat is granted, and the hit latency and miss fields then restart from the hit or miss return of that cycle, if there is one. Bits ``[255:96]`` are zero.
 
 =====================  ===========  ==============================================================================
 field                  bits         meaning
 =====================  ===========  ==============================================================================
-down-projection        [31:0]       cycles of the lane's last finished down-projection, from the return of its first row to the return of its last row, both counted
-hit latency            [47:32]      longest time in cycles from a request in the lane's request register to its hit return in the lane's return register, since the last statistics beat
+down-projection        [31:0]       cycles of the lane's last finished down-projection, from the return of its first row to the return of its last row, both counted, 0 until a down-projection has finished since reset
+hit latency            [47:32]      longest time in cycles from a request in the lane's request register to its hit return in the lane's return register, since the last statistics beat, and 0 when no hit has returned since then
 misses                 [63:48]      miss returns taken since the last statistics beat, saturating at 65,535
 tokens                 [95:64]      tokens finished since reset
 =====================  ===========  ==============================================================================
@@ -121,16 +121,16 @@ Each lane produces ``output length / 16`` beats per token. Beat ``j`` carries de
 Start groups
 ------------
 
-Lanes of one start group begin their down-projection in the same cycle, so that their reads of a shared adapter merge. A lane is armed when it has no running token and no request in flight, its pending configuration is complete, and the first 64-element slice of that token is in its buffer. An armed lane starts in the first cycle in which every other lane named in its members field is armed with the same group number, or has been started alone with that group number and has not received a token configuration since. Starting copies the pending configuration into the running one and empties it.
+Lanes of one start group begin their down-projection in the same cycle, so that their reads of a shared adapter merge. A lane is armed when it has no running token and no request in flight, its pending configuration is complete, and the first 64-element slice of that token is in its buffer. Tokens are paired across lanes in order. A lane's n-th token whose members field names another lane is paired with that lane's n-th token that names it, both counted since the core reset. An armed lane starts in the first cycle in which the paired token of every other lane named in its members field is armed with the same group number, or has already been started alone. Starting copies the pending configuration into the running one and empties it.
 
-A lane is started alone when the ingress register holds a beat for it that it cannot take, either an activation beat while its buffer is full or a token configuration while its pending configuration is waiting, and it is armed but its group is incomplete. This avoids a deadlock when whole tokens are sent one lane after another, at the cost of merging.
+A lane is started alone when the ingress register holds a beat for it that it cannot take, either an activation beat while its buffer is full or a token configuration while its pending configuration is waiting, and it is armed but its group is incomplete. This avoids a deadlock when whole tokens are sent one lane after another, at the cost of merging. A token started alone no longer holds back the tokens paired with it, and the lane's later tokens wait for their own pairs.
 
 Stream rules
 ------------
 
 The design relies on these rules, and a stream that breaks them can stop for good.
 
-* A member mask names only lanes that will get a token with that group number, and every lane of a group carries the same group number and member mask.
+* A member mask names only lanes that will get a token to pair with, and paired tokens carry the same group number and member mask. A lane may be at most seven tokens ahead of a member, counting in each lane the started tokens that name the other. Only lanes started alone get ahead, so a stream that sends whole tokens one lane after another sends a lane at most eight tokens in a row that name the same member.
 * A lane's next token configuration waits until its pending token has started, and that token starts only when its first slice is in the buffer and the lane's running token has finished. So every activation beat of a lane's token ``n-1`` and the first two beats of token ``n`` must come before the configuration packet of token ``n+1``.
 * The tokens of every lane must be complete in the stream before a window packet, because no lane starts while it is held and a running lane that needs activations behind it never becomes idle.
 * The delta stream must be drained independently of the activation stream, because lanes that cannot send their deltas stop taking activations.
@@ -159,14 +159,12 @@ Latency and throughput
 =====================================================  ==========================================================
 item                                                   value
 =====================================================  ==========================================================
-``s_axis_act_tready`` after ``core_rst_n`` rises        high 39 cycles later, the reset synchronizer included
+``s_axis_act_tready`` after ``core_rst_n`` rises        the first beat is taken at the 39th rising edge of ``core_clk`` after ``core_rst_n`` rises, the reset synchronizer included
 ``s_axis_act_tready`` after a window packet             high again 47 cycles after the cycle in which the packet was taken, when every lane is idle
-shortest spacing of accepted activation beats          9 cycles
-shortest spacing of accepted token configurations      4 cycles
-shortest spacing of other configuration beats          2 cycles (window packets excepted)
-hit, request register to return register               9 cycles without contention
-rows per lane                                          one per cycle when every read hits, about 64 per 75 cycles in the up-projection
-delta beats                                            at most one per 4 cycles, about one per 4.5 cycles sustained
+shortest spacing of accepted beats                     counted from the previous accepted beat, by that beat's kind: 9 cycles after an activation beat, 4 after a token configuration, 2 after any other beat (window packets excepted), whatever comes next
+hit, request register to return register               9 cycles without another lane's request or a miss handler command for the same bank in that cycle
+rows per lane                                          one per cycle with four columns when every read hits, and in the up-projection about 64 rows per 75 cycles with four columns and per 97 with three
+delta beats                                            at most one grant per 4 cycles, about one beat per 4.5 cycles sustained. After ``m_axis_delta_tready`` has been low, two beats may leave in consecutive cycles.
 =====================================================  ==========================================================
 
 Backpressure
@@ -185,7 +183,7 @@ Clocks and resets
 ===================  ==============================================================================================
 event                outcome
 ===================  ==============================================================================================
-``core_rst_n`` low   Lanes, request queues, arbiters, miss handler and ingress and egress registers clear. Pending and running configurations and buffered activations are lost, the window register returns to 0 and the statistics restart. Every bank then invalidates its 32 tag rows, and the activation stream is not ready until that has finished. The AXI side keeps ``m_axi_rready`` high, completes an address already waiting at the pins, discards the beats of every burst still owed and issues no new read until they have all arrived.
+``core_rst_n`` low   Lanes, request queues, arbiters, miss handler and ingress and egress registers clear. Pending and running configurations and buffered activations are lost, the window register returns to 0 and the statistics restart. Every bank then invalidates its 32 tag rows, and the activation stream is not ready until that has finished. The AXI side keeps ``m_axi_rready`` high, completes an address already waiting at the pins, discards the beats of every burst still owed and issues no new read until they have all arrived. In the first two ``noc_clk`` cycles after ``core_rst_n`` falls, an address queued before the reset may still reach the pins. It is completed and counted as owed.
 ``noc_rst_n`` low    The AXI side clears, and the NoC must not return beats for reads issued before the reset. Once both domains are out of reset, the miss handler reissues the read of every entry that has not yet received both beats of its block, and discards a single beat already received. Entries that hold both beats finish normally. Lanes see only a longer miss.
 both low             As ``core_rst_n`` alone, with nothing owed.
 ===================  ==============================================================================================

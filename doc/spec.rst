@@ -22,16 +22,16 @@ AR FIFO depth              4          block addresses
 
 We set ``COLUMNS`` from a trial synthesis of the lane alone at both values (Yosys generic synthesis, then ASAP7 mapping). Three columns come out larger, because each column reads its accumulators through a 16:1 multiplexer and each accumulator takes writes from three columns. Four columns also come nearer the partition's planned 26,000 cells, so ``COLUMNS`` is 4.
 
-=====================  ===========  ======  ====================
-synthesis              ``COLUMNS``  cells   area
-=====================  ===========  ======  ====================
-lane alone             4            34,230  4,287 um2
-lane alone             3            35,851  4,421 um2
-``lane_bank`` in flow  4            30,468  6,993 um2 with SRAMs
-``lane_bank`` in flow  4            33,047  7,286 um2 with SRAMs, with statistics
-``cowes_gemv`` in flow 4            45,259  6,309 um2, partitions as black boxes
-``cowes_gemv`` in flow 4            47,321  registered grant loop, partitions as black boxes
-=====================  ===========  ======  ====================
+======================  ===========  ======  ====================
+synthesis               ``COLUMNS``  cells   area
+======================  ===========  ======  ====================
+lane alone              4            34,230  4,287 um2
+lane alone              3            35,851  4,421 um2
+``lane_bank`` in flow   4            30,468  6,993 um2 with SRAMs
+``lane_bank`` in flow   4            33,047  7,286 um2 with SRAMs, with statistics
+``cowes_gemv`` in flow  4            45,259  6,309 um2, partitions as black boxes
+``cowes_gemv`` in flow  4            47,321  registered grant loop, partitions as black boxes
+======================  ===========  ======  ====================
 
 The figures come from the synthesis runs recorded in runs/. The top comes out well above the planned 18,000 cells, mostly in flops: the request queues hold about 3,300, the crossbar registers 1,800, the clock-crossing FIFOs 1,200 and the fill path 640, and synthesis adds about 8,000 buffers. The registered grant loop added about 2,000 cells. We take 47,000 cells as the top's corrected planned size and about 33,000 as the partition's. The lane trial and the flow's synthesis of the whole partition use different scripts, so only counts from the same script compare.
 
@@ -104,9 +104,9 @@ Each return uses one credit until its row has been consumed (or dropped). Counte
 
 Returns arrive in request order. The multiply-accumulate stage consumes one buffered row per cycle when the slice that holds its ``x[k]`` is present. The FP32 adder is four stages deep with no bypass, and accumulator group ``n mod 4`` takes row ``n``, so each accumulator is revisited every four rows. With ``COLUMNS`` = 3 the four products of each row are taken three per cycle in row order, product ``3*m+j`` in cycle ``m`` going to accumulator ``(3*m+j) mod 16``. The count ``m`` restarts at the start of the up-projection and at every 64-row block, and the results are bit-identical to ``COLUMNS`` = 4. With every read a hit, 4,096 rows are consumed in 4,096 cycles with four columns and in 5,458 cycles with three.
 
-After the last down-projection row the lane drains the adders, rounds the sixteen accumulators to ``h`` with four rounders over four cycles and clears them. After each 64 up-projection rows it drains the adders, scales and rounds the sixteen accumulators into the delta register and raises ``delta_request``. Each such boundary costs about 11 cycles. There is one delta register, so the rounding of a block waits until the previous beat has been sent, and the up-projection runs at about 64 rows per 75 cycles. A slice is released when its last row has been consumed. A token stays active until the last word of its last beat has left the delta register. The lane is idle when it has no active token and all 12 credits are home.
+After the last down-projection row the lane drains the adders, rounds the sixteen accumulators to ``h`` with four rounders over four cycles and clears them. After each 64 up-projection rows it drains the adders, scales and rounds the sixteen accumulators into the delta register and raises ``delta_request``. Each such boundary costs about 11 cycles. There is one delta register, so the rounding of a block waits until the previous beat has been sent, and the up-projection runs at about 64 rows per 75 cycles with four columns and per 97 with three. A slice is released when its last row has been consumed. A token stays active until the last word of its last beat has left the delta register. The lane is idle when it has no active token and all 12 credits are home.
 
-Statistics. A statistics word sets a request that is granted like a delta beat. When both wait, the delta register goes first. The fields are taken when the statistics beat is granted. The lane pairs each return with its request through a FIFO of 12-bit issue stamps, since every request returns exactly once and in order. It keeps the longest hit latency and the miss count, both cleared when a statistics beat is granted, the token count, and the down-projection span, counted at the return register from the first to the last down-projection row of the token, both included.
+Statistics. Each statistics word adds one to a count of waiting packets (at most four), and the lane requests a grant like a delta beat while the count is not zero. When both wait, the delta register goes first. The fields are taken when the statistics beat is granted. The lane pairs each return with its request through a FIFO of 12-bit issue stamps, since every request returns exactly once and in order. It keeps the longest hit latency and the miss count, both restarted from the return of the grant cycle when a statistics beat is granted, the token count, and the down-projection span, counted at the return register from the first to the last down-projection row of the token, both included.
 
 Replay. Every request carries the lane's replay epoch. A return whose epoch differs from the lane's current one is dropped and frees its credit. On a miss return of the current epoch the lane frees its credit, issues no request in that cycle, flips its epoch, stops issuing, sets its next request and next expected return to the missed row, and waits for ``wake_valid``. A wake that arrives while the lane is running is kept in one flag for the next miss. After the wake the lane reissues from the missed row.
 
@@ -145,9 +145,9 @@ Unlisted bits are zero, and ``rd_kind`` and ``rd_data`` load only when ``rd_vali
 Stream ingress and start groups
 -------------------------------
 
-The ingress holds one 512-bit beat. ``s_axis_act_tready`` is one flop, set when the register is empty and no sweep is awaited, and gated by the raw ``core_rst_n`` pin. An activation beat occupies the lane link for nine cycles, eight words and one empty cycle. The ingress launches an activation beat when the lane's registered ``act_ready`` is high. It launches a token configuration only when the lane's pending flag is clear. The flag is set with the first configuration word and cleared by ``act_start``. A statistics packet is sent at once as one word and never waits. Other opcodes are dropped in the register.
+The ingress holds one 512-bit beat. ``s_axis_act_tready`` is one flop, set when the register is empty and no sweep is awaited, and gated by the reset as described under Resets. An activation beat occupies the lane link for nine cycles, eight words and one empty cycle. The ingress launches an activation beat when the lane's registered ``act_ready`` is high. It launches a token configuration only when the lane's pending flag is clear. The flag is set with the first configuration word and cleared by ``act_start``. A statistics packet is sent at once as one word unless four packets of its lane are counted as waiting. The count rises when the ingress sends a packet and falls when the egress collects the first word of that lane's statistics beat, so it never runs below the lane's own count. Other opcodes are dropped in the register.
 
-A lane is startable when it is armed, its pending flag is set and ``act_armed`` has been seen low since its last start. A member of a lane's group counts as ready if it is startable with the same group number, or if its started-alone flag is set and its group number is the same. A startable lane starts in the first cycle in which every member in its mask counts as ready. The lane whose beat is blocked in the ingress is started at once when it is startable, even with its group incomplete, and its started-alone flag is then set until the lane receives its next token configuration. Clearing the flag at the next configuration, not at the next arming, keeps a lane that finishes a round late from being counted as started for the next round of its group. A beat is blocked when it is an activation beat whose lane has ``act_ready`` low, or a token configuration whose lane has its pending flag set. Lanes that waited on a forced lane start one cycle after it.
+A lane is startable when it is armed, its pending flag is set and ``act_armed`` has been seen low since its last start. Each pair of lanes keeps a signed lead, the number of tokens started by the lower lane whose mask names the higher one less the number started by the higher lane whose mask names the lower one. The lead is cleared by the core reset and holds at its limits. A member counts as ready for a lane if the lead shows the member ahead, or if the lead is zero and the member is startable with the same group number and a mask that names the lane. A startable lane starts in the first cycle in which every member in its mask counts as ready. The lane whose beat is blocked in the ingress is started at once when it is startable, even with its group incomplete. A beat is blocked when it is an activation beat whose lane has ``act_ready`` low, or a token configuration whose lane has its pending flag set. Lanes that waited on a forced lane start one cycle after it.
 
 Window. While a window beat is held, no lane is started. The ingress first waits seven cycles, because a lane started just before shows as busy only a few cycles later, and then for every lane idle, every request queue empty, the miss handler idle and no sweep. ``window_write`` and ``sweep_start`` then pulse together, and the beat is dropped once the sweep hold-off has been seen high and then low. After reset the ingress waits for the hold-off in the same way.
 
@@ -210,7 +210,7 @@ The AXI side writes R beats straight into the R FIFO storage, which serves as th
 Clocks and resets
 -----------------
 
-The core reset and the noc reset are each synchronized into both domains by two-flop synchronizers of unscanned asynchronous flops, which ``test_mode`` bypasses. In its own domain a reset asserts asynchronously and releases synchronously. In the other domain two further plain register stages follow the synchronizer, and the results ``noc_reset_in_core`` and ``core_reset_in_noc`` are active high. Other logic uses the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset. ``s_axis_act_tready`` and ``m_axis_delta_tvalid`` are ANDed with the raw ``core_rst_n`` pin, and ``m_axi_arvalid`` and ``m_axi_rready`` with the raw ``noc_rst_n`` pin and its synchronized copy.
+The core reset and the noc reset are each synchronized into both domains by two-flop synchronizers of unscanned asynchronous flops, which ``test_mode`` bypasses. In its own domain a reset asserts asynchronously and releases synchronously. In the other domain two further plain register stages follow the synchronizer, and the results ``noc_reset_in_core`` and ``core_reset_in_noc`` are active high. Other logic uses the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset. ``s_axis_act_tready`` and ``m_axis_delta_tvalid`` are ANDed with the raw ``core_rst_n`` pin and its synchronized copy, and ``m_axi_arvalid`` and ``m_axi_rready`` with the raw ``noc_rst_n`` pin and its synchronized copy. The synchronized copy stays low until the second rising edge after the release, so a pulse that holds no clock edge still clears the registers behind those pins before they can act.
 
 FIFO reset. Each half of a clock-crossing FIFO leaves reset only after it has seen the other half enter reset and leave it again, so a short pulse on one reset still resets both pointers. The write-side storage has no reset, and the read data are gated by the half's reset.
 
@@ -280,7 +280,7 @@ Timing budgets
 * Grant loop: from the registered row equalities and bank requests through the round robin, the merge and the pop to the next equalities and the queues' load enables, closed at the slow corner with scan, clock gates, 5% OCV and 28 ps uncertainty. The row compare, 460 ps at SS after placement, runs a cycle ahead outside the loop.
 * Long links: at most 450 um from register to register, one cycle each.
 * Ports: the outside delays, drivers and loads are given in Integration notes, section Port timing. Every port is registered next to its pin, which leaves 1176 - 470 - 28 = 678 ps for the pin wire and the register's setup on the streams.
-* Vt mix: at most 28% SLVT cells at each level. The flow maps to LVT first and uses SLVT only in repair.
+* Vt mix: at most 28% SLVT cells at each level. The partition's synthesis maps to LVT and RVT cells, and SLVT cells enter only in timing repair, which leaves the routed partition at 0.5% (run 28). The top's synthesis maps to all three flavours, and the routed top's SLVT share is 22.5% (run 44).
 * Layers: partitions M1 to M6 (signals M2 to M5, supply straps up to M6), top M1 to M7.
 
 Test and scan

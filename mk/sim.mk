@@ -3,11 +3,12 @@ SIM_DIR := build/sim
 SIM_BIN := $(SIM_DIR)/obj/cowes_gemv_tb
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cowes_gemv.json"))["bench"]["files"]))')
 BENCH_SOURCES := $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+BENCH_INCLUDES := $(wildcard tb/runs/*.svh)
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "@") for a in json.load(open("designs/cowes_gemv.json"))["bench"]["plusargs"]))')
 
-$(SIM_BIN): $(BENCH_SOURCES)
+$(SIM_BIN): $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --assert --top-module cowes_gemv_tb \
+	verilator --binary --timing -j 4 -Wno-fatal --assert --top-module cowes_gemv_tb -Itb \
 	    --Mdir $(SIM_DIR)/obj -o cowes_gemv_tb $(BENCH_SOURCES) > $(SIM_DIR)/build.log 2>&1 \
 	    || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 

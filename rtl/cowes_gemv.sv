@@ -88,6 +88,7 @@ module cowes_gemv
   logic [LANES-1:0]            delta_valid;
   logic [LANES-1:0]            delta_last;
   logic [LANES-1:0]            delta_stats;
+  logic [LANES-1:0]            stats_sent;
   logic [LANES-1:0][63:0]      delta_data;
   logic [LANES-1:0]            wake_valid;
   logic [BANKS-1:0][63:0]      fill_data;
@@ -128,6 +129,7 @@ module cowes_gemv
     .s_axis_act_tuser  (s_axis_act_tuser),
     .act_ready         (act_ready),
     .act_idle          (act_idle),
+    .stats_sent        (stats_sent),
     .act_valid         (act_valid),
     .act_config        (act_config),
     .act_data          (act_data),
@@ -401,6 +403,7 @@ module cowes_gemv
     .delta_last          (delta_last),
     .delta_stats         (delta_stats),
     .delta_data          (delta_data),
+    .stats_sent          (stats_sent),
     .m_axis_delta_tvalid (m_axis_delta_tvalid),
     .m_axis_delta_tready (m_axis_delta_tready),
     .m_axis_delta_tdata  (m_axis_delta_tdata),

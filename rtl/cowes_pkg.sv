@@ -12,6 +12,7 @@ package cowes_pkg;
   localparam int RANK = 16;
   localparam int SLICE = 64;        // elements per slice
   localparam int ENTRIES = 8;       // miss handler
+  localparam int STATS_WAITING = 4; // statistics packets of one lane without their beat
 
   // ADDRESSES
   localparam int ROW_W = 33;        // row address, offset[35:3]

@@ -1591,6 +1591,15 @@ module cowes_gemv_tb;
     wait_quiet();
   endtask
 
+  // FURTHER RUNS
+  `include "runs/reset_short.svh"
+  `include "runs/stats_burst.svh"
+  `include "runs/start_lane_by_lane.svh"
+  `include "runs/start_cross_group.svh"
+  `include "runs/downproj_long.svh"
+  `include "runs/noc_reset_twice.svh"
+  `include "runs/stats_grant.svh"
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1614,6 +1623,13 @@ module cowes_gemv_tb;
       "window":       run_window();
       "numerics":     run_numerics();
       "random":       run_random();
+      "reset_short":   run_reset_short();
+      "stats_burst":   run_stats_burst();
+      "start_lane_by_lane":run_start_lane_by_lane();
+      "start_cross_group":run_start_cross_group();
+      "downproj_long": run_downproj_long();
+      "noc_reset_twice":run_noc_reset_twice();
+      "stats_grant":   run_stats_grant();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -54,7 +54,7 @@ module lane_stats
   assign latency = now - stamps[read_pointer];
 
   // DOWN-PROJECTION SPAN
-  logic [11:0] returned_rows;
+  logic [12:0] returned_rows;     // one above the 4,096 rows of the longest down-projection
   logic        counting;
   logic [31:0] span;
   logic [31:0] downproj_cycles;
@@ -70,17 +70,17 @@ module lane_stats
         returned_rows <= '0;
         counting <= 1'b0;
       end else if (accept && counting) begin
-        returned_rows <= returned_rows + 12'd1;
-      end else if (accept && returned_rows == 12'd0) begin
-        returned_rows <= 12'd1;
+        returned_rows <= returned_rows + 13'd1;
+      end else if (accept && returned_rows == 13'd0) begin
+        returned_rows <= 13'd1;
         counting <= 1'b1;
       end
-      if (accept && !counting && returned_rows == 12'd0 && !start) begin
+      if (accept && !counting && returned_rows == 13'd0 && !start) begin
         span <= 32'd1;
       end else if (counting) begin
         span <= span + 32'd1;
       end
-      if (accept && counting && returned_rows == down_last) begin
+      if (accept && counting && returned_rows == {1'b0, down_last}) begin
         downproj_cycles <= span + 32'd1;
         counting <= 1'b0;
       end
@@ -100,12 +100,12 @@ module lane_stats
       tokens <= '0;
     end else begin
       if (capture) begin
-        longest_hit <= '0;
+        longest_hit <= accept ? 16'(latency) : 16'd0;
       end else if (accept && 16'(latency) > longest_hit) begin
         longest_hit <= 16'(latency);
       end
       if (capture) begin
-        misses <= '0;
+        misses <= 16'(miss);
       end else if (miss && misses != 16'hFFFF) begin
         misses <= misses + 16'd1;
       end
@@ -116,22 +116,20 @@ module lane_stats
   end
 
   // STATISTICS BEAT
+  logic [2:0]       waiting;      // packets without their beat, at most STATS_WAITING
   logic [1:0]       send_word;
   logic [3:0][63:0] beat;
 
+  assign request = waiting != 3'd0;
   assign capture = grant & request;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      request <= 1'b0;
+      waiting <= 3'd0;
       sending <= 1'b0;
       send_word <= '0;
     end else begin
-      if (stats_request) begin
-        request <= 1'b1;
-      end else if (capture) begin
-        request <= 1'b0;
-      end
+      waiting <= waiting + 3'(stats_request) - 3'(capture);
       if (capture) begin
         sending <= 1'b1;
         send_word <= '0;

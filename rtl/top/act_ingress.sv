@@ -16,6 +16,7 @@ module act_ingress
   // LANE LINK
   input  logic [LANES-1:0]          act_ready,
   input  logic [LANES-1:0]          act_idle,
+  input  logic [LANES-1:0]          stats_sent,
   output logic [LANES-1:0]          act_valid,
   output logic                      act_config,
   output logic [63:0]               act_data,
@@ -83,7 +84,7 @@ module act_ingress
     end
   end
 
-  assign s_axis_act_tready = accept_q & pin_rst_n;
+  assign s_axis_act_tready = accept_q & pin_rst_n & rst_n;
 
   // BEAT DECODE
   logic activation_beat;
@@ -106,8 +107,9 @@ module act_ingress
   logic              send;
   logic [2:0]        word;
   logic              last_word;
+  logic              stats_room;
 
-  assign launch = !sending_q & ((activation_beat & ready_q[lane_q]) | (token_beat & !pending_q[lane_q]) | stats_beat);
+  assign launch = !sending_q & ((activation_beat & ready_q[lane_q]) | (token_beat & !pending_q[lane_q]) | (stats_beat & stats_room));
   assign send = launch | sending_q;
   assign word = sending_q ? word_q : 3'd0;
 
@@ -145,6 +147,23 @@ module act_ingress
       act_data <= beat_q[word];
     end
   end
+
+  // WAITING STATISTICS PACKETS
+  // The count rises before the lane's own count and falls after it, so the lane never holds more than STATS_WAITING.
+  logic [LANES-1:0][2:0] stats_waiting_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stats_waiting_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        stats_waiting_q[lane] <= stats_waiting_q[lane] + 3'(launch && stats_beat && lane_q == 3'(lane))
+                                 - 3'(stats_sent[lane]);
+      end
+    end
+  end
+
+  assign stats_room = stats_waiting_q[lane_q] != 3'(STATS_WAITING);
 
   // PENDING CONFIGURATIONS
   always_ff @(posedge core_clk) begin

@@ -13,6 +13,7 @@ module delta_egress
   input  logic [LANES-1:0]           delta_last,
   input  logic [LANES-1:0]           delta_stats,
   input  logic [LANES-1:0][63:0]     delta_data,
+  output logic [LANES-1:0]           stats_sent,        // first word of a statistics beat
 
   // DELTA STREAM
   output logic                       m_axis_delta_tvalid,
@@ -131,6 +132,14 @@ module delta_egress
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      stats_sent <= '0;
+    end else begin
+      stats_sent <= (word_valid && word_stats && count_q == 2'd0) ? LANES'(1) << word_lane : '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
       count_q <= 2'd0;
       collect_full_q <= 1'b0;
     end else begin
@@ -176,6 +185,6 @@ module delta_egress
     end
   end
 
-  assign m_axis_delta_tvalid = output_valid_q & pin_rst_n;
+  assign m_axis_delta_tvalid = output_valid_q & pin_rst_n & rst_n;
 
 endmodule

@@ -1,0 +1,130 @@
+  // RESETS IN QUICK SUCCESSION
+  // Every step applies two resets a few cycles apart with reads in flight and checks the tokens that follow,
+  // which miss on fresh blocks, so that a beat of a read issued twice would land in a block the model checks.
+  int twice_adapter;
+  int twice_group;
+
+  // A pulse between two rising edges
+  task automatic noc_pulse(real width_ns);
+    @(posedge noc_clk);
+    #((noc_period_ns - width_ns) * 0.5ns);
+    noc_rst_n = 1'b0;
+    #(width_ns * 1ns);
+    noc_rst_n = 1'b1;
+  endtask
+
+  task automatic core_pulse(real width_ns);
+    @(posedge core_clk);
+    #((core_period_ns - width_ns) * 0.5ns);
+    core_rst_n = 1'b0;
+    #(width_ns * 1ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic twice_tokens();
+    int ids[$];
+    twice_group = (twice_group + 1) % 8;
+    for (int lane = 0; lane < LANES; lane++)
+      ids.push_back(new_token(lane, twice_group, 8'hff, random_between(-6, 6), 64, 16,
+                              adapter_a(twice_adapter + lane), adapter_b(twice_adapter + lane)));
+    twice_adapter += LANES;
+    foreach (ids[i])
+      push_config(ids[i]);
+    push_interleaved(ids);
+  endtask
+
+  task automatic twice_wait_reads(int count);
+    while (host.bursts.size() < count)
+      @(posedge noc_clk);
+  endtask
+
+  // With all eight reads accepted, no address waits to cross, so the NoC owes exactly the reads it holds.
+  task automatic twice_wait_all_reads();
+    twice_wait_reads(8);
+  endtask
+
+  task automatic run_noc_reset_twice();
+    int id;
+    logic [32:0] lone_a;
+    logic [32:0] lone_b;
+
+    twice_adapter = 100;
+    twice_group = 0;
+    host.latency_min = 40;
+    host.latency_max = 40;
+    push_window(4'h5);
+
+    // Two noc pulses of about 370 and 340 ps six noc cycles apart, one read outstanding
+    // Each lone token reads one block past the last one's, so only that block misses, and the delay
+    // before the pulses sweeps the phase between the clocks.
+    lone_a = adapter_a(twice_adapter);
+    lone_b = adapter_b(twice_adapter);
+    twice_adapter++;
+    for (int step = 0; step < 20; step++) begin
+      id = new_token(step % LANES, 0, 8'h00, random_between(-6, 6), 64, 16, lone_a + 33'(8 * step), lone_b);
+      push_config(id);
+      push_beats(id, 0, 1);
+      twice_wait_reads(1);
+      repeat (step) @(posedge noc_clk);
+      if (host.bursts.size() != 1)
+        fail($sformatf("%0d reads outstanding before the pulses, 1 expected", host.bursts.size()));
+      noc_pulse(0.37);
+      repeat (5) @(posedge noc_clk);
+      noc_pulse(0.34);
+      wait_quiet();
+    end
+    twice_tokens();
+    wait_quiet();
+
+    // Two noc resets 1 to 10 noc cycles apart, some with an edge inside
+    for (int gap = 1; gap <= 10; gap++) begin
+      twice_tokens();
+      twice_wait_reads(1);
+      repeat (random_below(40)) @(posedge noc_clk);
+      if (gap % 3 == 0)
+        noc_reset(1);
+      else
+        noc_pulse(0.3 + 0.05 * (gap % 4));
+      repeat (gap - 1) @(posedge noc_clk);
+      if (gap % 4 == 1)
+        noc_reset(2);
+      else
+        noc_pulse(0.35);
+      wait_quiet();
+    end
+
+    // A core reset and then a noc reset 1 to 9 core cycles later
+    for (int gap = 0; gap <= 8; gap++) begin
+      twice_tokens();
+      twice_wait_all_reads();
+      fork
+        core_reset(gap % 2);
+        begin
+          repeat (gap + 1) @(posedge core_clk);
+          noc_pulse(0.4);
+        end
+      join
+    end
+
+    // A noc reset and then a core reset 0 to 8 core cycles later
+    for (int gap = 0; gap <= 8; gap++) begin
+      twice_tokens();
+      twice_wait_reads(1);
+      repeat (random_below(40)) @(posedge noc_clk);
+      noc_pulse(0.4);
+      repeat (gap) @(posedge core_clk);
+      core_reset(gap % 2);
+    end
+
+    // Two core resets 1 to 8 core cycles apart
+    for (int gap = 1; gap <= 8; gap++) begin
+      twice_tokens();
+      twice_wait_all_reads();
+      core_pulse(0.5);
+      repeat (gap) @(posedge core_clk);
+      core_reset(gap % 2);
+    end
+
+    twice_tokens();
+    wait_quiet();
+  endtask

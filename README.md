@@ -4,7 +4,7 @@ cowes-gemv is a multi-adapter LoRA GEMV unit for decode. Eight lanes each take o
 
 ![routed partition](runs/lane_bank_final.png)
 
-The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_run45.png shows the top after the ECO of run 45, runs/cowes_gemv_run44.png the finished top of run 44, runs/cowes_gemv_run43.png that of run 43 and runs/cowes_gemv_run40.png that of run 40 (the olive area over the middle partitions is the top's M7, record 024), runs/cowes_gemv_final.png that of run 29, and runs/cowes_gemv_placed.png an earlier placed top.
+The routed `lane_bank` partition of run 28, M2 to M7 of its GDS: signals on M2 to M5, the M6 supply straps across it, and its six SRAMs along the inner edge at the top. runs/cowes_gemv_run45.png shows the top after the layout repair stage of run 45, runs/cowes_gemv_run44.png the finished top of run 44, runs/cowes_gemv_run43.png that of run 43 and runs/cowes_gemv_run40.png that of run 40 (the olive area over the middle partitions is the top's M7, record 024), runs/cowes_gemv_final.png that of run 29, and runs/cowes_gemv_placed.png an earlier placed top.
 
 ## Status
 
@@ -40,7 +40,7 @@ RTL is frozen at commit df4473a. The bench figures come from commit e1ee964 (CI 
 ## Closed and open
 
 Closed:
-- the partition `lane_bank`: `SIGNOFF PASS lane_bank: 28 passed` on the ECO's result of run 33 (record 021), every check of the whole run passing, with [frozen] holding it to the finished partition of run 28
+- the partition `lane_bank`: `SIGNOFF PASS lane_bank: 28 passed` on the result of its layout repair stage in run 33 (record 021), every check of the whole run passing, with [frozen] holding it to the finished partition of run 28
 - the specification, the interface, the integration notes and the design review table
 - the Murphi models of the miss protocol (`make model`)
 - the full RTL at `COLUMNS` = 4, with the grant loop closed in one cycle from registered row equalities, cycle-exact against the previous cluster (scripts/grant_equivalence.sh)
@@ -51,22 +51,26 @@ Closed:
 - the top's scan enable and test mode nets have buffer trees (584 and 8 buffers), and since run 32 the flow puts repeaters on their long nets, which leave no tree pin over the slew limit on placement parasitics (not yet in a routed top)
 - the top's global route completes, with 586 units of overflow in run 29 (1,051 in run 26)
 - the top's clock trunk is routed in detail ahead of the global route (flow/cowes_gemv/trunk_route.tcl) and keeps its wires and double-width rule through the global and the detailed route: 41 of 41 trunk nets in run 35, clock_trunk_6 157.3 um against 673 um of guides in run 29 (record 022)
-- both levels rebuilt again from an empty build folder on a new machine in run 44 (commit 6941d43, record 027): the partition through its ECO in 103 minutes with the same route and slack as runs 28 to 39, the top to GDS in 136 minutes with run 42's placement and tree to the count
-- both levels rebuilt again from an empty build folder on a new machine in run 35 (commit 4ec068a): the partition through its ECO with the same route and slack as runs 28 and 33, and the top to GDS (record 022)
+- both levels rebuilt again from an empty build folder on a new machine in run 44 (commit 6941d43, record 027): the partition through its layout repair stage in 103 minutes with the same route and slack as runs 28 to 39, the top to GDS in 136 minutes with run 42's placement and tree to the count
+- both levels rebuilt again from an empty build folder on a new machine in run 35 (commit 4ec068a): the partition through its layout repair stage with the same route and slack as runs 28 and 33, and the top to GDS (record 022)
 - CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit 8da6143 (17 minutes on 6 threads; the commits after it change documents only) and at 335c6ef (20 minutes, beside the top's sign-off); at commit 6941d43 (17 minutes, beside the top's synthesis and placement on 12 threads), at commit d12fed7 (32 minutes, beside run 43's sign-off timing checks and flat timing), at 630da98 (beside the top's sign-off) and at 356e2dc; earlier at commit b985697 (32 minutes) and at a4bf4d6, in 37 minutes beside the top's sign-off, and at da3fd77 in 31 minutes beside the top's global route; earlier at commit 18698e3, in about 45 minutes beside the top's detailed route (at 4ec068a in 15 minutes alone)
-- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit cbede5a, with the signed-off partition in the chain, in 26 minutes (at fb08625 in 38 minutes beside the partition's sign-off and ECO)
+- CI (`.ci/run`, which calls `make ci`): 12 passed, 0 failed from a fresh clone with an empty HOME at commit cbede5a, with the signed-off partition in the chain, in 26 minutes (at fb08625 in 38 minutes beside the partition's sign-off and layout repair)
 - the whole `signoff run` at both levels to its verdict (record 020), every miss listed with its figure in signoff/pending; at the top power, sdc, constrained, exceptions, rtl, equiv, gatesim, crossings, mutants, grid, parasitics, corners and macros pass
-- the top's ECO stage (`make cowes_gemv-eco`, record 028): hold repair at FF on the routed parasitics, the new cells legalized with the old ones locked, and more detailed-route passes on the routed database; it stops on a net that its route leaves open (scripts/unannotated.tcl, which found the 4 pins of run 45's two open trunk nets and none on run 44's finished top)
+- the top's layout repair stage (`make cowes_gemv-eco`, record 028): hold repair at FF on the routed parasitics, the new cells legalized with the old ones locked, and more detailed-route passes on the routed database; it stops on a net that its route leaves open (scripts/unannotated.tcl, which found the 4 pins of run 45's two open trunk nets and none on run 44's finished top)
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`, holding the partition's signal wires to M5), flat timing with flat clock insertion and skew (`make flat-timing`, which on the partition alone gives sign-off's setup and FF hold figures to 0.1 ps), scan shift through every chain (`make scan-shift`: 4 x 1,641 or 1,642 flops in the partition of run 28, and through the routed top of run 29 with its partitions 4 core chains of 15,370 or 15,379 flops and the noc chain of 1,099), the four-state reset run and the Vt-mix check
 
 Open, each with its figure in signoff/pending:
 - in the partition's rtl check 79 compare points rest on random cycles, 18 registers behind the retimed ones never changing in them
-- the top's routing: the ECO of run 45 (record 028) left 18,519 violations after four more passes, 315 LVS shorts and two clock trunk nets open (clock_trunk_25 and clock_trunk_45, which its passes laid again), with parasitics failing on them, so it is not delivered; the detailed route's two passes leave 19,330 violations in run 44 (5,950 shorts; sign-off's routing check 4 of 44 items, 5,499 shorts), with the global route hook's slew repair kept out of the middle channel and the cuts at 168% and 170%; 35,424 in run 43 (13,120 shorts), after its global route's slew and hold repair added 51 and 21 nets across the middle channel's cuts (175% and 171%), and 10,385 in run 41 (run 40 7,694) with 2,227 shorts, nearly all in the 12 um middle channel, where the arbitration cluster's own wiring needs 158% and 161% of the usable tracks at its west and east edges (routing-cuts, limit 80%); the LVS shorts that it leaves (314, one between VDD and VSS) and drc (21 of 24 judged rules fail in the 385 windows checked) follow from it; gathering the queues' head registers raised global route overflow from 807 to 1,504 (run 41) and, with sparser blocks, 1,358 (run 42); holding the return crossbar in the bands raised it from 586 to 3,897 (run 32, record 021)
-- the top's timing and clocks: on run 45's ECO layout (not delivered) setup -201.6 ps at SS and hold -16.4 ps at FF (20 endpoints) in the whole sign-off, 781 slew pins at SS, clock-pin slew 375.7 ps on 40 pins; on the delivered layout (run 44, record 027): setup -224.6 ps at SS in sign-off's timing checks (-340.8 ps flat), hold -74.3 ps at FF, 741 pins over the 320 ps slew limit at SS and one over capacitance, flat clock insertion 858.6 ps at SS and skew 325.6 ps against 595 ps and 100 ps, on nets that detour in the middle channel; run 43: setup -245.2 ps, hold -94.5 ps, 400 slew pins; run 41's whole sign-off: setup -203.6 ps, hold -155.6 ps at FF, 696 slew pins (record 025)
+- the top's routing: the layout repair stage of run 45 (record 028) left 18,519 violations after four more passes, 315 LVS shorts and two clock trunk nets open (clock_trunk_25 and clock_trunk_45, which its passes laid again), with parasitics failing on them, so it is not delivered; the detailed route's two passes leave 19,330 violations in run 44 (5,950 shorts; sign-off's routing check 4 of 44 items, 5,499 shorts), with the global route hook's slew repair kept out of the middle channel and the cuts at 168% and 170%; 35,424 in run 43 (13,120 shorts), after its global route's slew and hold repair added 51 and 21 nets across the middle channel's cuts (175% and 171%), and 10,385 in run 41 (run 40 7,694) with 2,227 shorts, nearly all in the 12 um middle channel, where the arbitration cluster's own wiring needs 158% and 161% of the usable tracks at its west and east edges (routing-cuts, limit 80%); the LVS shorts that it leaves (314, one between VDD and VSS) and drc (21 of 24 judged rules fail in the 385 windows checked) follow from it; gathering the queues' head registers raised global route overflow from 807 to 1,504 (run 41) and, with sparser blocks, 1,358 (run 42); holding the return crossbar in the bands raised it from 586 to 3,897 (run 32, record 021)
+- the top's timing and clocks: on run 45's repaired layout (not delivered) setup -201.6 ps at SS and hold -16.4 ps at FF (20 endpoints) in the whole sign-off, 781 slew pins at SS, clock-pin slew 375.7 ps on 40 pins; on the delivered layout (run 44, record 027): setup -224.6 ps at SS in sign-off's timing checks (-340.8 ps flat), hold -74.3 ps at FF, 741 pins over the 320 ps slew limit at SS and one over capacitance, flat clock insertion 858.6 ps at SS and skew 325.6 ps against 595 ps and 100 ps, on nets that detour in the middle channel; run 43: setup -245.2 ps, hold -94.5 ps, 400 slew pins; run 41's whole sign-off: setup -203.6 ps, hold -155.6 ps at FF, 696 slew pins (record 025)
 - the top's IR drop: VDD 6.16% (north band) and VSS 3.03% (u_part7) with the partitions counted on the delivered layout (run 44, record 028; run 41: 4.98% and 3.03%), against 1.5% per level; LVS on it: 448 shorts, one of them VDD to VSS at alloc_bank[0] and alloc_bank[2] as in runs 41 and 45, no open; VDD 6.16% and VSS 2.22% in run 45's whole sign-off, which counted the partitions at nothing
-- the ECO's first result (run 45) fails sign-off's parasitics check on its two open trunk nets (eco-trunk-opens); its whole run also failed levels (the partition rebuilt in run 44 had not had its own whole run; its own whole run then passed, and levels passes on run 44's layout, record 028)
+- the layout repair stage's first result (run 45) fails sign-off's parasitics check on its two open trunk nets (eco-trunk-opens); its whole run also failed levels (the partition rebuilt in run 44 had not had its own whole run; its own whole run then passed, and levels passes on run 44's layout, record 028)
 - the partition's own clock budget of the plan (241.7 ps against 190 ps)
 - one surviving mutant in the R FIFO's reset handshake, which no port shows, and three survivors of the partition's sign-off draw (29, 95, 97) that are most likely equivalent in the design, argued and not proven; 29 (the token-end pulse during a reset) cannot reach a port because the reset synchronizer holds every partition in reset for at least two edges, and the reset sweep added to the core_reset run for it catches a stronger form of the fault only (record 020)
+
+Not built or not started:
+- the top's hand-off views: make builds the partition's Liberty and LEF (`make lane_bank-views`), but no Liberty or LEF of the top, and no make target builds the top's hand-off views
+- the second revision, the fairness ECO of the bank arbiters' round-robin pointer (rtl/top/rr_pointer.sv), which has not been started
 
 ## RTL freeze
 
@@ -85,8 +89,9 @@ The build needs the installed tools only: Yosys with read_slang, Verilator 5, Ic
 | `make model` | runs the Murphi models of the miss protocol |
 | `make lane_bank-place`, `make cowes_gemv-place` | each level through placement, one database per stage in build/ |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its ECO stage on the finished database, whose result (run 33) is the delivered partition |
+| `make lane_bank-final`, `make lane_bank-views`, `make lane_bank-eco` | the partition routed and streamed to GDS, its sign-off views, and its layout repair stage on the finished database, whose result (run 33) is the delivered partition |
 | `make cowes_gemv-cts`, `make cowes_gemv-grt`, `make cowes_gemv-route`, `make cowes_gemv-final` | the top through its clock tree, global route (where a floorplan is judged), detailed route and GDS |
+| `make cowes_gemv-eco` | the top's layout repair stage: hold repair on the routed top and more detailed-route passes, in build/cowes_gemv/eco |
 | `make targets-lane_bank`, `make targets-cowes_gemv`, `make flat-timing` | the specification's targets that `signoff` does not measure |
 | `make scan-shift` | scan shift through every chain of both levels |
 | `signoff run signoff/lane_bank.toml`, then `signoff/cowes_gemv.toml` | sign-off of each level |
