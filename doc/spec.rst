@@ -212,7 +212,7 @@ Clocks and resets
 
 The core reset and the noc reset are each synchronized into both domains by two-flop synchronizers of unscanned asynchronous flops, which ``test_mode`` bypasses. In its own domain a reset asserts asynchronously and releases synchronously. In the other domain two further plain register stages follow the synchronizer, and the results ``noc_reset_in_core`` and ``core_reset_in_noc`` are active high. Other logic uses the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset. ``s_axis_act_tready`` and ``m_axis_delta_tvalid`` are ANDed with the raw ``core_rst_n`` pin and its synchronized copy, and ``m_axi_arvalid`` and ``m_axi_rready`` with the raw ``noc_rst_n`` pin and its synchronized copy. The synchronized copy stays low until the second rising edge after the release, so a pulse that holds no clock edge still clears the registers behind those pins before they can act.
 
-FIFO reset. Each half of a clock-crossing FIFO leaves reset only after it has seen the other half enter reset and leave it again, so a short pulse on one reset still resets both pointers. The write-side storage has no reset, and the read data are gated by the half's reset.
+FIFO reset. Each half of a clock-crossing FIFO holds its pointer at zero while it sees either reset. After every hold the write half raises a request once its last acknowledge has cleared, and keeps it until the read half acknowledges, which the read half does only outside its own hold. The read half leaves when the request drops and the write half when the acknowledge drops. Request and acknowledge cross through the same synchronizer and two stages as the resets, so neither reaches the other half ahead of the reset that caused it, and a hold left over from an earlier reset cannot end the exchange for a later one. A short pulse on one reset therefore resets both pointers, and an address written before a noc reset reaches the core side is never read after it. The write-side storage has no reset, and the read data are gated by the half's reset.
 
 Core reset. While the AXI side drains the bursts owed after a core reset, ``RREADY`` stays high and their beats are discarded. An address already waiting at the pins is completed and counted as owed.
 

@@ -113,9 +113,9 @@ reason = "each reset pin reaches only the reset synchronizers of both domains, w
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ar_fifo.wr_hold_q", "u_ar_fifo.rd_hold_q", "u_r_fifo.wr_hold_q", "u_r_fifo.rd_hold_q"]
+from = ["u_ar_fifo.wr_request_q", "u_ar_fifo.rd_ack_q", "u_r_fifo.wr_request_q", "u_r_fifo.rd_ack_q"]
 modes = ["func"]
-reason = "each FIFO half holds the other half in reset until it has seen it pass through reset, through a two-stage synchronizer in the other domain"
+reason = "each FIFO half leaves reset only after a request and acknowledge with the other half, each level through a two-stage reset synchronizer and two register stages in the other domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -27,12 +27,16 @@ module async_fifo #(
 
   logic [DEPTH-1:0][WIDTH-1:0] storage;
 
-  logic             wr_hold_n;
-  logic             wr_hold_q;
-  logic             wr_hold_rd_n;
-  logic [1:0]       wr_hold_rd_stage;
-  logic             wr_waiting;
-  logic             wr_peer_seen;
+  logic             wr_hold;
+  /* verilator lint_off SYNCASYNCNET */
+  logic             wr_request_q;     // also the asynchronous clear of the read domain's synchronizer
+  /* verilator lint_on SYNCASYNCNET */
+  logic             wr_pending;
+  logic             wr_start;
+  logic             wr_settled;
+  logic             rd_ack_wr_sync;
+  logic [1:0]       rd_ack_wr_stage;
+  logic             wr_ack;
   logic             wr_live;
   logic [PTR_W-1:0] wr_binary;
   logic [PTR_W-1:0] wr_binary_next;
@@ -40,12 +44,14 @@ module async_fifo #(
   logic [PTR_W-1:0] wr_gray_sync;
   logic             wr_accept;
 
-  logic             rd_hold_n;
-  logic             rd_hold_q;
-  logic             rd_hold_wr_n;
-  logic [1:0]       rd_hold_wr_stage;
+  logic             rd_hold;
+  /* verilator lint_off SYNCASYNCNET */
+  logic             rd_ack_q;         // also the asynchronous clear of the write domain's synchronizer
+  /* verilator lint_on SYNCASYNCNET */
   logic             rd_waiting;
-  logic             rd_peer_seen;
+  logic             wr_request_rd_sync;
+  logic [1:0]       wr_request_rd_stage;
+  logic             rd_request;
   logic             rd_live;
   logic [PTR_W-1:0] rd_binary;
   logic [PTR_W-1:0] rd_binary_next;
@@ -63,76 +69,70 @@ module async_fifo #(
     return binary;
   endfunction
 
-  // RESET HOLD
-  // A half leaves reset only after it has seen the other half enter reset and leave it again. Both pointers
-  // are then zero on both sides, even when one reset was a short pulse that the other domain saw late.
-  assign wr_hold_n = wr_rst_n && !wr_peer_reset;
-  assign rd_hold_n = rd_rst_n && !rd_peer_reset;
+  // RESET HANDSHAKE
+  // Each half holds its pointer at zero while it sees either reset and then waits for a full request and
+  // acknowledge, because a hold seen across the crossing may be left over from an earlier reset. The handshake
+  // crosses through the same synchronizer and stages as the resets, so it never overtakes the reset behind it.
+  assign wr_hold = !wr_rst_n || wr_peer_reset;
+  assign rd_hold = !rd_rst_n || rd_peer_reset;
 
-  always_ff @(posedge wr_clk) begin
-    wr_hold_q <= wr_hold_n;
-  end
-
-  always_ff @(posedge rd_clk) begin
-    rd_hold_q <= rd_hold_n;
-  end
-
-  reset_sync u_wr_hold_sync (
+  reset_sync u_wr_request_sync (
     .clk        (rd_clk),
-    .rst_n      (wr_hold_q),
+    .rst_n      (wr_request_q),
     .test_mode  (test_mode),
-    .rst_n_sync (wr_hold_rd_n)
+    .rst_n_sync (wr_request_rd_sync)
   );
 
   always_ff @(posedge rd_clk) begin
-    wr_hold_rd_stage <= {wr_hold_rd_stage[0], wr_hold_rd_n};
+    wr_request_rd_stage <= {wr_request_rd_stage[0], wr_request_rd_sync};
   end
 
-  reset_sync u_rd_hold_sync (
+  assign rd_request = wr_request_rd_stage[1];
+
+  reset_sync u_rd_ack_sync (
     .clk        (wr_clk),
-    .rst_n      (rd_hold_q),
+    .rst_n      (rd_ack_q),
     .test_mode  (test_mode),
-    .rst_n_sync (rd_hold_wr_n)
+    .rst_n_sync (rd_ack_wr_sync)
   );
 
   always_ff @(posedge wr_clk) begin
-    rd_hold_wr_stage <= {rd_hold_wr_stage[0], rd_hold_wr_n};
+    rd_ack_wr_stage <= {rd_ack_wr_stage[0], rd_ack_wr_sync};
   end
 
+  assign wr_ack = rd_ack_wr_stage[1];
+
+  // Write half requests
+  // A hold never withdraws a request, so an acknowledge still in flight always answers the request it was
+  // meant for. A hold during a request leaves one more request pending.
+  assign wr_start = wr_pending && !wr_request_q && !wr_ack;
+
   always_ff @(posedge wr_clk) begin
-    if (!wr_hold_n) begin
-      wr_waiting <= 1'b1;
-    end else if (wr_peer_seen && rd_hold_wr_stage[1]) begin
-      wr_waiting <= 1'b0;
+    wr_request_q <= !wr_ack && (wr_pending || wr_request_q);
+    if (wr_hold) begin
+      wr_pending <= 1'b1;
+    end else if (wr_start) begin
+      wr_pending <= 1'b0;
+    end
+    if (wr_hold) begin
+      wr_settled <= 1'b0;
+    end else if (!wr_pending && !wr_request_q && !wr_ack) begin
+      wr_settled <= 1'b1;
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (!rd_hold_wr_stage[1]) begin
-      wr_peer_seen <= 1'b1;
-    end else if (wr_hold_n && wr_waiting) begin
-      wr_peer_seen <= 1'b0;
-    end
-  end
-
+  // Read half acknowledges
   always_ff @(posedge rd_clk) begin
-    if (!rd_hold_n) begin
+    rd_ack_q <= rd_request && !rd_hold;
+    if (rd_hold) begin
       rd_waiting <= 1'b1;
-    end else if (rd_peer_seen && wr_hold_rd_stage[1]) begin
+    end else if (rd_ack_q && !rd_request) begin
       rd_waiting <= 1'b0;
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (!wr_hold_rd_stage[1]) begin
-      rd_peer_seen <= 1'b1;
-    end else if (rd_hold_n && rd_waiting) begin
-      rd_peer_seen <= 1'b0;
-    end
-  end
-
-  assign wr_live = wr_hold_n && !wr_waiting && rd_hold_wr_stage[1];
-  assign rd_live = rd_hold_n && !rd_waiting && wr_hold_rd_stage[1];
+  assign wr_live = !wr_hold && wr_settled;
+  assign rd_live = !rd_hold && !rd_waiting;
 
   // WRITE POINTER
   bit_sync #(.WIDTH(PTR_W)) u_rd_gray_sync (

@@ -1,6 +1,6 @@
   // RESETS IN QUICK SUCCESSION
-  // Every step applies two resets a few cycles apart with reads in flight and checks the tokens that follow,
-  // which miss on fresh blocks, so that a beat of a read issued twice would land in a block the model checks.
+  // Each step applies two resets a few cycles apart with reads in flight. The tokens that follow miss on fresh
+  // blocks, so a beat of a read issued twice lands in a block whose deltas the model checks.
   int twice_adapter;
   int twice_group;
 
@@ -33,18 +33,35 @@
     push_interleaved(ids);
   endtask
 
-  task automatic twice_wait_reads(int count);
-    while (host.bursts.size() < count)
+  task automatic twice_wait_read();
+    while (host.bursts.size() == 0)
       @(posedge noc_clk);
   endtask
 
-  // With all eight reads accepted, no address waits to cross, so the NoC owes exactly the reads it holds.
-  task automatic twice_wait_all_reads();
-    twice_wait_reads(8);
+  // A token on one lane, whose read is then the only one outstanding and no address waits to cross
+  task automatic twice_lone_token(logic [32:0] a_base, logic [32:0] b_base);
+    int id;
+    wait_quiet();
+    id = new_token(random_below(LANES), 0, 8'h00, random_between(-6, 6), 64, 16, a_base, b_base);
+    push_config(id);
+    push_beats(id, 0, 1);
+    twice_wait_read();
+  endtask
+
+  // A lone noc reset with reads in flight, to catch any state the pair before has left behind
+  task automatic twice_noc_probe();
+    twice_tokens();
+    twice_wait_read();
+    repeat (random_below(40)) @(posedge noc_clk);
+    noc_pulse(0.4);
+  endtask
+
+  task automatic twice_check_lone();
+    if (host.bursts.size() != 1)
+      fail($sformatf("%0d reads outstanding before the resets, 1 expected", host.bursts.size()));
   endtask
 
   task automatic run_noc_reset_twice();
-    int id;
     logic [32:0] lone_a;
     logic [32:0] lone_b;
 
@@ -61,13 +78,9 @@
     lone_b = adapter_b(twice_adapter);
     twice_adapter++;
     for (int step = 0; step < 20; step++) begin
-      id = new_token(step % LANES, 0, 8'h00, random_between(-6, 6), 64, 16, lone_a + 33'(8 * step), lone_b);
-      push_config(id);
-      push_beats(id, 0, 1);
-      twice_wait_reads(1);
+      twice_lone_token(lone_a + 33'(8 * step), lone_b);
       repeat (step) @(posedge noc_clk);
-      if (host.bursts.size() != 1)
-        fail($sformatf("%0d reads outstanding before the pulses, 1 expected", host.bursts.size()));
+      twice_check_lone();
       noc_pulse(0.37);
       repeat (5) @(posedge noc_clk);
       noc_pulse(0.34);
@@ -79,7 +92,7 @@
     // Two noc resets 1 to 10 noc cycles apart, some with an edge inside
     for (int gap = 1; gap <= 10; gap++) begin
       twice_tokens();
-      twice_wait_reads(1);
+      twice_wait_read();
       repeat (random_below(40)) @(posedge noc_clk);
       if (gap % 3 == 0)
         noc_reset(1);
@@ -93,36 +106,71 @@
       wait_quiet();
     end
 
-    // A core reset and then a noc reset 1 to 9 core cycles later
+    // A noc reset and then a core reset 0 to 8 core cycles later
     for (int gap = 0; gap <= 8; gap++) begin
       twice_tokens();
-      twice_wait_all_reads();
+      twice_wait_read();
+      repeat (random_below(40)) @(posedge noc_clk);
+      noc_pulse(0.4);
+      repeat (gap) @(posedge core_clk);
+      core_reset(gap % 2);
+      twice_noc_probe();
+    end
+
+    // A core reset and then a noc reset
+    // The NoC model counts the reads owed when core_rst_n rises, so a pulse shorter than the crossing is
+    // applied only with a lone read, which leaves no address to reach the pins after the release. Resets of
+    // six cycles are applied with many reads in flight.
+    for (int gap = 0; gap <= 8; gap++) begin
+      twice_lone_token(adapter_a(twice_adapter), adapter_b(twice_adapter));
+      twice_adapter++;
+      repeat (random_below(30)) @(posedge noc_clk);
+      twice_check_lone();
       fork
-        core_reset(gap % 2);
+        core_reset(0);
         begin
           repeat (gap + 1) @(posedge core_clk);
           noc_pulse(0.4);
         end
       join
+      twice_noc_probe();
     end
-
-    // A noc reset and then a core reset 0 to 8 core cycles later
-    for (int gap = 0; gap <= 8; gap++) begin
+    for (int gap = 0; gap <= 5; gap++) begin
       twice_tokens();
-      twice_wait_reads(1);
-      repeat (random_below(40)) @(posedge noc_clk);
-      noc_pulse(0.4);
-      repeat (gap) @(posedge core_clk);
-      core_reset(gap % 2);
+      twice_wait_read();
+      repeat (random_below(20)) @(posedge noc_clk);
+      fork
+        core_reset(6);
+        begin
+          repeat (7 + gap) @(posedge core_clk);
+          noc_pulse(0.4);
+        end
+      join
+      twice_noc_probe();
     end
 
-    // Two core resets 1 to 8 core cycles apart
+    // Two core resets 1 to 8 core cycles apart, the first a short pulse or six cycles long
     for (int gap = 1; gap <= 8; gap++) begin
-      twice_tokens();
-      twice_wait_all_reads();
-      core_pulse(0.5);
+      if (gap % 2 == 1) begin
+        twice_lone_token(adapter_a(twice_adapter), adapter_b(twice_adapter));
+        twice_adapter++;
+        repeat (random_below(30)) @(posedge noc_clk);
+        twice_check_lone();
+        core_pulse(0.5);
+      end else begin
+        twice_tokens();
+        twice_wait_read();
+        repeat (random_below(20)) @(posedge noc_clk);
+        @(posedge core_clk);
+        settle();
+        core_rst_n = 1'b0;
+        repeat (6) @(posedge core_clk);
+        #(core_period_ns * 0.5ns);
+        core_rst_n = 1'b1;
+      end
       repeat (gap) @(posedge core_clk);
-      core_reset(gap % 2);
+      core_reset(gap % 3 == 0);
+      twice_noc_probe();
     end
 
     twice_tokens();
