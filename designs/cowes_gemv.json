@@ -47,10 +47,7 @@
             "inc": ["tb"], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=cold", "+test=merge", "+test=alias", "+test=back_to_back",
                          "+test=backpressure", "+test=core_reset", "+test=noc_reset", "+test=serial",
-                         "+test=window", "+test=numerics", "+test=random",
-                         "+test=reset_short", "+test=stats_burst", "+test=start_lane_by_lane",
-                         "+test=start_cross_group", "+test=downproj_long", "+test=noc_reset_twice",
-                         "+test=stats_grant"]},
+                         "+test=window", "+test=numerics", "+test=random"]},
   "spec": "doc/spec.rst",
   "model": "model/cowes_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram_32x46", "lane_bank"],

@@ -1612,17 +1612,19 @@ module cowes_gemv_tb;
              core_period_ns, noc_period_ns);
     case (test_name)
       "workload":     run_workload();
-      "cold":         run_cold();
+      "cold":         begin run_cold(); run_stats_grant(); end
       "merge":        run_merge();
       "alias":        run_alias();
       "back_to_back": run_back_to_back();
-      "backpressure": run_backpressure();
-      "core_reset":   run_core_reset();
-      "noc_reset":    run_noc_reset();
-      "serial":       run_serial();
-      "window":       run_window();
+      "backpressure": begin run_backpressure(); run_stats_burst(); end
+      "core_reset":   begin run_core_reset(); run_reset_short(); end
+      "noc_reset":    begin run_noc_reset(); run_noc_reset_twice(); end
+      "serial":       begin run_serial(); run_start_lane_by_lane(); run_start_cross_group(); end
+      "window":       begin run_window(); run_downproj_long(); end
       "numerics":     run_numerics();
       "random":       run_random();
+
+      // Parts of the runs above, alone
       "reset_short":   run_reset_short();
       "stats_burst":   run_stats_burst();
       "start_lane_by_lane":run_start_lane_by_lane();

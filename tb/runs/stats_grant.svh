@@ -4,9 +4,18 @@
     int id;
     int misses;
     int reported;
+    int first;
 
     host.latency_min = 6;
     host.latency_max = 6;
+    host.error_percent = 0;
+
+    // A first beat takes the misses of earlier tokens.
+    push_stats(0);
+    wait_quiet();
+    first = stats_log[0].size();
+
+    // The window packet sweeps every tag, so the replacement model starts empty with the banks.
     push_window(4'h8);
     cache_clear();
     misses = 0;
@@ -25,9 +34,9 @@
     wait_quiet();
 
     reported = 0;
-    foreach (stats_log[0][i])
+    for (int i = first; i < stats_log[0].size(); i++)
       reported += int'(stats_log[0][i][63:48]);
-    $display("%0d statistics beats count %0d misses, %0d reads made", stats_log[0].size(), reported, misses);
+    $display("%0d statistics beats count %0d misses, %0d reads made", stats_log[0].size() - first, reported, misses);
     if (reported != misses)
       fail($sformatf("statistics beats count %0d misses, %0d expected", reported, misses));
   endtask
