@@ -21,15 +21,15 @@ lane_bank,bench_columns,4
 lane_bank,bench_cycles,64737
 lane_bank,bench_downproj_cycles,4096
 lane_bank,bench_hit_latency_cycles,9
-lane_bank,cell_area_um2,5463.4
+lane_bank,cell_area_um2,5491.53
 lane_bank,core_area_um2,15311.8
 lane_bank,die_area_um2,15854.6
 lane_bank,excepted_endpoints,0
 lane_bank,exceptions,2
-lane_bank,hold_slack_ns,0.010055
+lane_bank,hold_slack_ns,0.007057
 lane_bank,period_ns,1.176
-lane_bank,power_mw,39.5598
-lane_bank,setup_slack_ns,0.042436
-lane_bank,synth_cells,33200
-lane_bank,timed_endpoints,27568
-lane_bank,wire_length_um,166820
+lane_bank,power_mw,39.5554
+lane_bank,setup_slack_ns,0.046216
+lane_bank,synth_cells,33122
+lane_bank,timed_endpoints,27580
+lane_bank,wire_length_um,165089
