@@ -113,9 +113,69 @@ and settings as run 44.
      - 136,220 um2
      - 136,441 um2
 
-The partition's whole sign-off at commit f84feb3 (-j 3, 40 minutes): ``SIGNOFF PASS lane_bank: 28 passed; not
+The partition's whole sign-off at commit 1fdd9a9 (-j 3, 40 minutes): ``SIGNOFF PASS lane_bank: 28 passed; not
 applicable: antenna, rebuilt, levels, goals, faults, record``; IR drop 1.13% on VDD and 1.15% on VSS; in its rtl check
 78 of 20,559 compare points rest on random cycles.
 
 The top's worst setup path at its global route before the hook's repairs is the arbitration cluster's queue read
 pointer into a pair compare (-350.7 ps), as in runs 41 to 45, not the new start-group logic.
+
+The top's whole sign-off at commit 9c40b0a (-j 11, 89 minutes) ended ``SIGNOFF OPEN cowes_gemv (not signed off): 22
+passed; open: routing, ir, drc, lvs, slack, clocks, electrical``. Parasitics, levels, power and every function check
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 44 (delivered before, sign-off's checks of records 027 and 028)
+     - run 46 (whole sign-off)
+   * - setup at SS
+     - -224.6 ps (179 endpoints)
+     - -224.6 ps (163 endpoints, TNS -9.94 ns), -10.0 ps at TT
+   * - hold at SS / TT / FF
+     - -18.6 / -52.4 / -74.3 ps (516 endpoints)
+     - -23.8 / -34.6 / -50.3 ps (531 endpoints at FF)
+   * - slew pins at SS / TT / FF
+     - 741 / 326 / 301
+     - 944 / 464 / 427
+   * - clock-pin slew at TT
+     - 374.8 ps on 33 pins
+     - 71.3 ps on 32 pins
+   * - routing check
+     - 4 of 44 items, 5,499 shorts, no open
+     - 4 of 44 items, 3,862 shorts, no open
+   * - LVS shorts
+     - 448 (one VDD to VSS)
+     - 503 (one VDD to VSS, at act_data[26] and act_data[37])
+   * - drc judged items passing
+     - not run (run 41: 3 of 24)
+     - 3 of 26 (M4.AUX.3 783, M4.S.1 662)
+   * - IR drop VDD / VSS
+     - 6.16% / 3.03%
+     - 5.96% / 3.03%
+   * - power on the workload
+     - 328.96 mW
+     - 329.08 mW
+   * - flat clock insertion and skew at SS
+     - 858.6 / 325.6 ps
+     - 729.6 / 143.1 ps
+   * - flat setup at SS / hold at FF
+     - -340.8 / -74.3 ps
+     - -287.4 / -50.3 ps
+   * - routing cuts at the cluster's west and east edges
+     - 168% / 170%
+     - 142% / 180%
+   * - SLVT share, routed
+     - 22.5%
+     - 21.5%
+
+The violations, shorts and DRC markers sit between y 145 and 155 um in the middle channel, as in runs 41 to 45. The
+clock figures improved and the route left fewer violations, but the east cut of the channel rose to 180%, and the
+first global route's overflow rose from 1,358 to 3,648: placement moved the cluster's east edge from x 311.3 to
+350.3 um. Nothing in the flow changed, so the difference comes from the revised netlist's placement (the top's
+synthesis gave 49,325 cells against about 47,300), and was not traced further in this session.
+
+Not run on run 46: the top's layout repair stage (make cowes_gemv-eco), ``make scan-shift`` and ``make signoff`` as a
+whole. The next step stands as in record 028: the arbitration cluster's shape in the floorplan, since every run from
+41 to 46 fails in the same 12 um strip.

@@ -498,7 +498,7 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 028-top-eco-on-the-routed-top-run-45.rst
    * - 46
      - lane_bank
-     - rebuilt from an empty build folder with the revised RTL of commit 1fdd9a9 through the layout repair stage (10 threads, 20:20 to 22:28); its whole sign-off at commit f84feb3: SIGNOFF PASS lane_bank, 28 passed (record 029)
+     - rebuilt from an empty build folder with the revised RTL of commit 1fdd9a9 through the layout repair stage (10 threads, 20:20 to 22:28); its whole sign-off at commit 1fdd9a9: SIGNOFF PASS lane_bank, 28 passed (record 029)
      - +46.2 (sign-off)
      -
      - +7.1 (sign-off)
@@ -508,10 +508,10 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 029-functional-revision-run-46.rst
    * - 46
      - cowes_gemv
-     - rebuilt from an empty build folder with the revised RTL of commit f84feb3 on run 46's partition, the flow of run 44 (12 threads, 22:28 to 00:55): -120.5 ps setup and +3.3 ps hold after the global route hook's repairs, two detailed-route passes, finish and GDS; whole sign-off (record 029)
-     - -224.6 (finish report)
+     - rebuilt from an empty build folder with the revised RTL of commit f84feb3 on run 46's partition, the flow of run 44 (12 threads, 22:28 to 00:55): -120.5 ps setup and +3.3 ps hold after the global route hook's repairs, two detailed-route passes, finish and GDS; whole sign-off at commit 9c40b0a: SIGNOFF OPEN, 22 passed, open routing, ir, drc, lvs, slack, clocks, electrical; hold -50.3 ps at FF (record 029)
+     - -224.6 (finish report and sign-off)
      - -9,978 (finish report)
-     -
+     - -50.3 at FF (sign-off)
      - 3,648
      - 15,099 (router)
      - 136,441 (design area, finish)

@@ -10,23 +10,25 @@ The finished top of run 46, M1 to M7 of its GDS with the eight partitions merged
 
 The RTL is the functional revision of commits 1fdd9a9 and f84feb3 (six defects at the top's ports mended, each with a bench run that fails on the RTL before it, record 029). Both levels were rebuilt from it from an empty build folder in run 46 (layout of commit f84feb3; the bench files changed after it, the RTL and flow did not).
 
-- The partition `lane_bank` is signed off: `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` on run 46 (whole run at commit f84feb3, figures in runs/signoff.csv). Setup +46.2 ps at SS, hold +7.1 ps, 39.56 mW on the workload, IR drop 1.13% (VDD) and 1.15% (VSS).
-- The top `cowes_gemv` is routed and streamed to GDS but not signed off. Run 46's finish report reads -224.6 ps of setup at SS (TNS -9,978 ps), 944 pins over the slew limit and 15,099 violations after the detailed route's two passes, nearly all in the 12 um middle channel where the arbitration cluster's wiring runs. Its whole sign-off was still running at this commit; the top's sign-off figures in signoff/pending are those of runs 44 and 45, on the RTL before the revision (record 028).
+- The partition `lane_bank` is signed off: `SIGNOFF PASS lane_bank: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record` on run 46 (whole run at commit 1fdd9a9, whose partition sources are those of run 46; figures in runs/signoff.csv). Setup +46.2 ps at SS, hold +7.1 ps, 39.56 mW on the workload, IR drop 1.13% (VDD) and 1.15% (VSS).
+- The top `cowes_gemv` is routed and streamed to GDS but not signed off. Its whole sign-off at commit 9c40b0a ended `SIGNOFF OPEN cowes_gemv (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical` (record 029). Setup is -224.6 ps at SS (163 endpoints, the grant loop's compare in the middle channel), hold -50.3 ps at FF (531 endpoints); the detailed route's two passes leave 15,099 violations (3,862 shorts in sign-off's routing check, no open), nearly all in the 12 um middle channel where the arbitration cluster's wiring needs 142% and 180% of the usable tracks; LVS traces 503 shorts, one of them VDD to VSS; 944 pins are over the slew limit at SS; VDD drops 5.96% and VSS 3.03% against 1.5%. Power on the workload is 329.1 mW with the partitions counted.
 
 The bench figures come from commit 9c40b0a (`make bench`, 12 of 12 runs, and sign-off's bench, coverage and mutants checks at the same commit: 16, 3 and 2 items pass, 48 mutants caught, 2 hung, 1 set aside by rule). Figures of runs before 46 are in runs/runs.rst and the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +46.2 ps in sign-off; cowes_gemv -224.6 ps in the flow's finish report | 46 |
-| hold at FF | no violation | lane_bank +7.1 ps in sign-off | 46 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +46.2 ps in sign-off; cowes_gemv -224.6 ps in sign-off (-10.0 ps at TT, met at FF; make flat-timing -287.4 ps) | 46 |
+| hold at FF | no violation | lane_bank +7.1 ps in sign-off; cowes_gemv -50.3 ps in sign-off and in make flat-timing (-23.8 ps at SS, -34.6 ps at TT) | 46 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
-| SLVT share | at most 28% per level | lane_bank 0.5% routed (runs 28 and 33); cowes_gemv 22.5% routed (run 44) | 28, 44 |
-| outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 15 |
-| channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 15 |
-| static IR drop | 3% in all, 1.5% per level | lane_bank 1.13% (VDD) and 1.15% (VSS) in sign-off | 46 |
-| power on the workload | | lane_bank 39.56 mW at TT | 46 |
-| cells (estimates) | 26,000 and 18,000 | 33,122 and about 47,300 at synthesis, the corrected planned sizes | 46, 29 |
+| SLVT share | at most 28% per level | lane_bank 0.5% routed (runs 28 and 33); cowes_gemv 21.5% routed (make targets-cowes_gemv) | 28, 46 |
+| outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 46 |
+| channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 46 |
+| routing cuts | at most 80% of usable tracks | bands' centres 74% and 79%; middle channel at the cluster's edges 142% and 180% | 46 |
+| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS (run 28); routed top with its partitions 729.6 ps and 143.1 ps at SS, 498.3 ps and 115.7 ps at FF (make flat-timing) | 28, 46 |
+| static IR drop | 3% in all, 1.5% per level | lane_bank 1.13% (VDD) and 1.15% (VSS) in sign-off; cowes_gemv with its partitions counted 5.96% (VDD, north band) and 3.03% (VSS, u_part7) | 46 |
+| power on the workload | | lane_bank 39.56 mW at TT; cowes_gemv 329.1 mW with its eight partitions | 46 |
+| cells (estimates) | 26,000 and 18,000 | 33,122 and 49,325 at synthesis, the corrected planned sizes | 46 |
 
 ## Closed and open
 
@@ -39,13 +41,15 @@ Closed:
 - the Murphi models of the miss protocol (`make model`; rumur is not installed on this machine, so they were not run in this revision)
 - every result rebuilds from committed files: both levels were built from an empty build folder in runs 28, 29, 35, 44 and 46
 - the top's clock trunk is routed in detail ahead of the global route (flow/cowes_gemv/trunk_route.tcl) and keeps its wires through the global and the detailed route
-- CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit 9c40b0a (22 minutes on 3 flow threads, beside the top's detailed route)
+- CI: 12 passed, 0 failed from a fresh clone with an empty HOME at commit 9c40b0a (22 minutes on 3 flow threads, beside the top's detailed route); the commits after it add records, figures and documents
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`), flat timing with flat clock insertion and skew (`make flat-timing`), scan shift through every chain (`make scan-shift`), the four-state reset run (`make fourstate`) and the Vt-mix check (`make checks-selftest`)
 
 Open, each with its figure in signoff/pending:
-- the top's sign-off: routing, drc, lvs, ir, slack, clocks and electrical fail on runs 44 and 45 (record 028); run 46's whole sign-off was running at this commit
+- the top's routing in the middle channel and what follows from it: 15,099 violations after two passes, drc (23 of 26 judged items fail), 503 LVS shorts, setup -224.6 ps, hold -50.3 ps at FF, 944 slew pins, clock-pin slew 71.3 ps against 60 on 32 pins, flat clock insertion 729.6 ps and skew 143.1 ps at SS; the structural cause is the arbitration cluster's wiring across the middle channel (routing-cuts), and the next change is to the cluster's shape in the floorplan
+- the top's IR drop: 5.96% on VDD and 3.03% on VSS against 1.5% per level
 - the partition's own clock budget of the plan (241.7 ps against 190 ps, run 28)
-- the bench items in signoff/pending: the NoC model's owed window after a short core pulse, and a hit returned in the cycle of a statistics grant
+- three survivors of earlier partition mutant draws that are most likely equivalent, argued and not proven
+- the bench items: the NoC model's owed window after a short core pulse, and no run for a hit returned in the cycle of a statistics grant
 
 Not built or not started:
 - the top's hand-off views: make builds the partition's Liberty and LEF (`make lane_bank-views`), but no Liberty or LEF of the top, and no make target builds the top's hand-off views
