@@ -33,8 +33,8 @@ First review
    * - R4
      - A port takes a transfer one edge after its reset asserts, and ARVALID stays high in reset.
      - serious
-     - Unscanned asynchronous synchronizer flops bypassed by ``test_mode``, and every valid and ready output gated by the raw reset.
-     - bench ``core_reset``, ``noc_reset`` assertions
+     - Unscanned asynchronous synchronizer flops bypassed by ``test_mode``, and every valid and ready output gated by the raw reset and its synchronized copy.
+     - bench ``core_reset``, ``noc_reset`` assertions; bench ``reset_short`` (a core reset pulse with no clock edge, run at the end of ``core_reset``)
    * - R5
      - A miss that joins an entry whose final tag write has issued is never woken.
      - serious

@@ -195,9 +195,9 @@ Concurrent requests
 
 None of these cases changes a delta. They change only timing and the statistics, except that a window packet changes the memory that later reads come from.
 
-====================================================  =============================================================================================
+====================================================  ============================================================================================================================================================
 case                                                  outcome
-====================================================  =============================================================================================
+====================================================  ============================================================================================================================================================
 two lanes request the same row of one bank            one bank read, returned to both in the same cycle (merged read)
 two lanes request different rows of one bank          the round-robin winner is served, the other waits, and the order between lanes is free
 a miss in a block whose fill is in progress           the lane joins the fill and is woken with the others
@@ -207,7 +207,7 @@ younger misses of a lane that is already waiting      discarded, counted as one 
 a read and a fill of the same block                   the read misses until the tag is set valid, then hits
 a miss in a set whose four ways all have fills        the fill waits until another fill finishes, the lane sees a longer miss
 a token configuration for a busy lane                 taken at once if its pending configuration is free, else held in the ingress
-a statistics packet for a busy lane                   taken at once, the beat follows any delta beat waiting in the lane
+a statistics packet for a busy lane                   taken at once while fewer than four of the lane's packets wait for their beat, else held in the ingress; the beat follows any delta beat waiting in the lane
 an activation beat for a lane with a full buffer      held in the ingress
 a window packet while lanes are busy                  held until every lane is idle and every fill has finished, no lane starts meanwhile
-====================================================  =============================================================================================
+====================================================  ============================================================================================================================================================

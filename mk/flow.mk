@@ -104,7 +104,13 @@ LANE_BANK_ECO_ROUTE_PASSES ?= 64
 LANE_BANK_ECO_HOLD_MARGIN ?= 5
 LANE_BANK_ECO_REROUTE_NETS ?=
 LANE_BANK_ECO_FULL_ROUTE ?= 1
-$(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/final.odb flow/lane_bank/eco.tcl scripts/def_trim_stubs.py
+LANE_BANK_ECO_SETTINGS = $(LANE_BANK_ECO_ROUTE_PASSES) $(LANE_BANK_ECO_HOLD_MARGIN) '$(LANE_BANK_ECO_REROUTE_NETS)' $(LANE_BANK_ECO_FULL_ROUTE)
+$(LANE_BANK_OUT)/eco.hash: $(LANE_BANK_OUT)/route.hash FORCE
+	@mkdir -p $(dir $@)
+	@new=$@.new.$$$$; { cat $(LANE_BANK_OUT)/route.hash; echo "$(LANE_BANK_ECO_SETTINGS)"; sha256sum flow/lane_bank/eco.tcl scripts/def_trim_stubs.py; } | sha256sum >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(LANE_BANK_ECO)/final.odb: $(LANE_BANK_OUT)/eco.hash $(LANE_BANK_OUT)/final.odb
 	@mkdir -p $(LANE_BANK_ECO) $(LANE_BANK_ECO_RESULTS)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 	  DESIGN_CONFIG=$(abspath flow/lane_bank/config.mk) \
@@ -152,7 +158,10 @@ lane_bank-final: $(LANE_BANK_OUT)/final.odb
 # One session for each corner: with several corners loaded, every view gets the slow clock-to-output.
 LANE_BANK_SIGNOFF_VIEWS = $(LANE_BANK_OUT)/views
 
-$(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef: $(LANE_BANK_DONE)/final.odb flow/abstract/views.tcl constraints/lane_bank_func.sdc
+$(LANE_BANK_SIGNOFF_VIEWS)/views.hash: $(LANE_BANK_DONE)/final.odb FORCE
+	$(call lane_bank_stamp,flow/abstract/views.tcl constraints/lane_bank_func.sdc,1$(COMMA)$$p)
+
+$(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef: $(LANE_BANK_SIGNOFF_VIEWS)/views.hash
 	@mkdir -p $(dir $@)
 	for view in slow:WC fast:BC typical:TC; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
@@ -165,6 +174,7 @@ $(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef: $(LANE_BANK_DONE)/final.odb flow/abstr
 	    VIEW_OUT=$(abspath $(LANE_BANK_SIGNOFF_VIEWS)) VIEW_CORNER=$${view%:*} >$(LANE_BANK_SIGNOFF_VIEWS)/views_$${view%:*}.log 2>&1 || exit 1; \
 	  test -s $(LANE_BANK_SIGNOFF_VIEWS)/lane_bank_$${view%:*}.lib || { echo "no $${view%:*} view, see $(LANE_BANK_SIGNOFF_VIEWS)/views_$${view%:*}.log"; exit 1; }; \
 	done
+	touch $@
 
 lane_bank-views: $(LANE_BANK_SIGNOFF_VIEWS)/lane_bank.lef
 

@@ -188,7 +188,7 @@ $(COWES_GEMV_OUT)/eco.hash: $(COWES_GEMV_OUT)/route.hash FORCE
 	@new=$@.new.$$$$; { cat $(COWES_GEMV_OUT)/route.hash; echo '$(COWES_GEMV_ECO_SETTINGS)'; sha256sum flow/cowes_gemv/eco.tcl scripts/unannotated.tcl $(LANE_BANK_GDS); } | sha256sum >$$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(COWES_GEMV_ECO)/final.odb: $(COWES_GEMV_OUT)/eco.hash $(COWES_GEMV_OUT)/final.odb scripts/unannotated.tcl
+$(COWES_GEMV_ECO)/final.odb: $(COWES_GEMV_OUT)/eco.hash $(COWES_GEMV_OUT)/final.odb
 	@mkdir -p $(COWES_GEMV_ECO) $(COWES_GEMV_ECO_RESULTS)
 	rm -f $(COWES_GEMV_ECO_RESULTS)/6_1_fill.odb $(COWES_GEMV_ECO_RESULTS)/6_final.*
 	$(COWES_GEMV_ORFS) run RUN_SCRIPT=$(abspath flow/cowes_gemv/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
