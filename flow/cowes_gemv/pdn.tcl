@@ -20,7 +20,8 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # PARTITION GRID
-# The partitions' M6 supply pins join the M7 straps above them.
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {lane_bank} -halo $halo
+# The partitions' M6 supply pins join the M7 straps above them. The core grid's halo stays under the rows' halo of
+# 1.08 um: with the two equal, the M5 straps stopped short of the rail at each row edge beside a partition, which kept
+# 28 of that rail's 346 vias and dropped 41.7 mV at the north band's lowest row (run 46).
+define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {lane_bank} -halo {0.27 0.27 0.27 0.27}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078 0.078}
