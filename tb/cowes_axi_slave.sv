@@ -17,6 +17,7 @@ module cowes_axi_slave (
   import cowes_model_pkg::*;
 
   localparam int MISS_ENTRIES = 8;
+  localparam int OWED_EDGES = 3;     // an address first sampled at these edges after core_rst_n fell is owed
 
   typedef struct {
     logic [39:0] address;
@@ -47,6 +48,8 @@ module cowes_axi_slave (
   int          bursts_done;
   int          errors_injected;
   int          owed;          // bursts from before the last core reset
+  int          late_reads;    // owed addresses first seen after a short core reset had ended
+  longint      fall_cycle;    // noc_cycle when core_rst_n last fell
   logic        started;
   logic        mid_burst;     // first beat sent, second not yet
   int          core_reset_cycles;
@@ -56,6 +59,7 @@ module cowes_axi_slave (
   range_t      ranges[$];
   longint      next_beat_cycle;
   logic        address_waiting;
+  logic        address_owed;  // the address at the pins was queued before the last core reset
   logic [39:0] address_held;
 
   initial begin
@@ -73,12 +77,15 @@ module cowes_axi_slave (
     bursts_done = 0;
     errors_injected = 0;
     owed = 0;
+    late_reads = 0;
+    fall_cycle = -1000;
     started = 1'b0;
     mid_burst = 1'b0;
     core_reset_cycles = 0;
     noc_run_cycles = 0;
     next_beat_cycle = 0;
     address_waiting = 1'b0;
+    address_owed = 1'b0;
     address_held = 40'h0;
     arready = 1'b0;
     rvalid = 1'b0;
@@ -135,8 +142,8 @@ module cowes_axi_slave (
         fail($sformatf("read %h issued again while outstanding", address));
     if (bursts.size() >= MISS_ENTRIES)
       fail($sformatf("read %h makes %0d reads outstanding", address, bursts.size() + 1));
-    if (owed > 0)
-      fail($sformatf("read %h issued while %0d reads from before the core reset are owed", address, owed));
+    if (address_owed)
+      owed++;
 
     burst.address = address;
     burst.ready_cycle = noc_cycle + longint'(latency_min + random_below(latency_max - latency_min + 1));
@@ -148,13 +155,26 @@ module cowes_axi_slave (
     bursts.push_back(burst);
   endfunction
 
+  // A core reset lets an address queued before it reach the pins at the first two noc edges after the fall. The
+  // model samples the pins before the edge's own update, so such an address is first seen at edge three at the latest.
+  function automatic void address_seen(logic [39:0] address);
+    address_owed = noc_cycle - fall_cycle <= OWED_EDGES;
+    if (address_owed && core_rst_n && noc_cycle - fall_cycle > 1)
+      late_reads++;
+    if (!address_owed && owed > 0)
+      fail($sformatf("read %h reached the pins at noc edge %0d after core_rst_n fell, while %0d reads from before the core reset are owed",
+                     address, noc_cycle - fall_cycle - 1, owed));
+  endfunction
+
   // CHANNELS
   always @(posedge noc_clk or negedge noc_rst_n) begin
     if (!noc_rst_n) begin
       bursts.delete();
       owed = 0;
+      fall_cycle = -1000;
       mid_burst = 1'b0;
       address_waiting = 1'b0;
+      address_owed = 1'b0;
       arready <= 1'b0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
@@ -163,6 +183,8 @@ module cowes_axi_slave (
 
       if (address_waiting && (!arvalid || araddr != address_held))
         fail("read address changed or withdrawn before it was accepted");
+      if (arvalid && !address_waiting)
+        address_seen(araddr);
       if (arvalid && arready) begin
         accept_read(araddr);
         last_activity = noc_cycle;
@@ -223,8 +245,13 @@ module cowes_axi_slave (
       fail("arvalid or rready high after noc_rst_n asserted");
   end
 
-  always @(posedge core_rst_n)
-    if (started && noc_rst_n)
+  // Every read outstanding when core_rst_n falls is owed, and so is an address already at the pins.
+  always @(negedge core_rst_n)
+    if (started && noc_rst_n) begin
       owed = bursts.size();
+      fall_cycle = noc_cycle;
+      if (arvalid)
+        address_owed = 1'b1;
+    end
 
 endmodule

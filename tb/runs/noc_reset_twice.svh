@@ -61,9 +61,22 @@
       fail($sformatf("%0d reads outstanding before the resets, 1 expected", host.bursts.size()));
   endtask
 
+  // Eight lanes missing together, with at least two reads outstanding
+  task automatic twice_many_reads();
+    twice_tokens();
+    while (host.bursts.size() < 2)
+      @(posedge noc_clk);
+  endtask
+
+  task automatic twice_check_many();
+    if (host.bursts.size() < 2)
+      fail($sformatf("%0d reads outstanding before the resets, 2 at least expected", host.bursts.size()));
+  endtask
+
   task automatic run_noc_reset_twice();
     logic [32:0] lone_a;
     logic [32:0] lone_b;
+    int          late_reads;
 
     twice_adapter = 100;
     twice_group = 0;
@@ -118,14 +131,13 @@
     end
 
     // A core reset and then a noc reset
-    // The NoC model counts the reads owed when core_rst_n rises, so a pulse shorter than the crossing is
-    // applied only with a lone read, which leaves no address to reach the pins after the release. Resets of
-    // six cycles are applied with many reads in flight.
+    // The short pulses end before the core reset has crossed, so an address queued before them may reach the
+    // pins after core_rst_n has risen again, and the NoC model must count it as owed.
+    late_reads = host.late_reads;
     for (int gap = 0; gap <= 8; gap++) begin
-      twice_lone_token(adapter_a(twice_adapter), adapter_b(twice_adapter));
-      twice_adapter++;
+      twice_many_reads();
       repeat (random_below(30)) @(posedge noc_clk);
-      twice_check_lone();
+      twice_check_many();
       fork
         core_reset(0);
         begin
@@ -152,10 +164,9 @@
     // Two core resets 1 to 8 core cycles apart, the first a short pulse or six cycles long
     for (int gap = 1; gap <= 8; gap++) begin
       if (gap % 2 == 1) begin
-        twice_lone_token(adapter_a(twice_adapter), adapter_b(twice_adapter));
-        twice_adapter++;
+        twice_many_reads();
         repeat (random_below(30)) @(posedge noc_clk);
-        twice_check_lone();
+        twice_check_many();
         core_pulse(0.5);
       end else begin
         twice_tokens();
@@ -175,4 +186,7 @@
 
     twice_tokens();
     wait_quiet();
+    $display("%0d reads queued before a short core reset reached the pins after it", host.late_reads - late_reads);
+    if (host.late_reads == late_reads)
+      fail("no read queued before a short core reset reached the pins after it");
   endtask
