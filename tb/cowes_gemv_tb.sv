@@ -175,6 +175,8 @@ module cowes_gemv_tb;
   int          stats_pending[LANES];
   int          tokens_done[LANES];     // since the last core reset
   logic [95:0] stats_log[LANES][$];
+  longint      stats_cycle[LANES][$];  // port cycle of each logged beat
+  longint      token_end_cycle[LANES]; // port cycle of the lane's last token beat
 
   // Delta stream checks
   logic        delta_waiting;
@@ -227,6 +229,7 @@ module cowes_gemv_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       stats_pending[lane] = 0;
       tokens_done[lane] = 0;
+      token_end_cycle[lane] = -1000;
       lane_beat_cycle[lane] = -1000;
     end
     timeline_on = 1'b0;
@@ -419,8 +422,10 @@ module cowes_gemv_tb;
     end
     want = expected[lane].pop_front();
     deltas_left[want.token]--;
-    if (want.last)
+    if (want.last) begin
       tokens_done[lane]++;
+      token_end_cycle[lane] = core_cycle;
+    end
     if (timeline_on && token_round[want.token] >= 0)
       timeline.push_back('{kind: "delta", lane: int'(lane), index: token_round[want.token] * 64 + want.beat,
                            cycle: core_cycle});
@@ -445,6 +450,7 @@ module cowes_gemv_tb;
     end
     stats_pending[lane]--;
     stats_log[lane].push_back(data[95:0]);
+    stats_cycle[lane].push_back(core_cycle);
     if (timeline_on)
       timeline.push_back('{kind: "stats", lane: int'(lane), index: stats_log[lane].size() - 1, cycle: core_cycle});
     if (!last)
@@ -1612,7 +1618,7 @@ module cowes_gemv_tb;
              core_period_ns, noc_period_ns);
     case (test_name)
       "workload":     run_workload();
-      "cold":         begin run_cold(); run_stats_grant(); end
+      "cold":         begin run_cold(); run_stats_grant(); run_stats_grant_hit(); end
       "merge":        run_merge();
       "alias":        run_alias();
       "back_to_back": run_back_to_back();
@@ -1632,6 +1638,7 @@ module cowes_gemv_tb;
       "downproj_long": run_downproj_long();
       "noc_reset_twice":run_noc_reset_twice();
       "stats_grant":   run_stats_grant();
+      "stats_grant_hit":run_stats_grant_hit();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
