@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include mk/sources.mk
-include mk/sim.mk mk/model.mk mk/flow.mk mk/top.mk mk/checks.mk mk/targets.mk mk/scan.mk mk/signoff.mk mk/ci.mk
+include mk/sim.mk mk/model.mk mk/flow.mk mk/top.mk mk/checks.mk mk/targets.mk mk/scan.mk mk/signoff.mk mk/ci.mk mk/eco.mk
 
 .PHONY: help
 help:
@@ -11,4 +11,5 @@ help:
 	@echo "make model             Murphi protocol models (needs rumur)"
 	@echo "make lane_bank-place   the partition through placement"
 	@echo "make cowes_gemv-place  the top through placement"
+	@echo "make eco-bench         the bench on a copy of the sources with eco/fairness.patch applied"
 	@echo "make signoff           both levels from the sources to GDS, then sign-off and the own checks (hours)"
