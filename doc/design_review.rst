@@ -156,3 +156,21 @@ Protocol models
      - serious
      - A bank takes no ALLOC until its previous ALLOC's result has reached the miss handler.
      - ``make model`` (pipeline model, and its variant without the rule must fail)
+
+Fairness revision
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A lane that waits between two lanes merging on every grant of its bank is passed over by each of those grants, because each moves the pointer past the higher of the two. The first stepping served it at the next grant.
+     - minor
+     - None, the pointer moves as the revision states. The wait ends when the pair leaves the bank, which a lane's stream does after at most eight rows, but a second such pair arriving behind the first extends it.
+     - ``make eco-wait`` (the middle lane served at the ninth grant, at the second without the patch)

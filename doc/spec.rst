@@ -287,3 +287,27 @@ Test and scan
 -------------
 
 Every flop is scanned except the reset synchronizers and the first stage of each data synchronizer, and no chain ends on a first stage. Each partition has four chains, and the top's five chains are described in Integration notes, section Scan. In RTL the chains are connected from partition to partition, each partition drives its ``scan_out`` low, ``scan_out[4]`` is tied low and ``scan_in[4]`` is unused. Clock gates are ASAP7 ICG cells with ``test_mode`` on the test enable. Chains are stitched by location after placement.
+
+Fairness revision
+-----------------
+
+The second stepping changes where each bank's round-robin pointer moves after a grant. In the first stepping it moves to the lane after the winner. In the revision it moves to the lane after the highest lane that the grant served, the winner and every lane merged with it, so the next grant of that bank searches first among the lanes above all of them. A grant of lanes 1, 4 and 6 leaves the pointer at lane 7, and a grant that serves lane 7 leaves it past the last lane, where the next grant takes the lowest lane that requests, as after reset. A bank that grants nothing keeps its pointer.
+
+The pointer stays the register ``first`` of ``rr_pointer``, eight flops per bank that hold the lanes at or after the pointer, reset to all lanes and loaded on a grant. Its next value is the set of lanes above the highest lane in ``merged``, which the pops already take, so the revision adds no flop and leaves the round robin and the grant loop as deep as they were. The one-flop form, a grant flag that lets the pointer move a cycle later from the command register's lane mask, either grants in the following cycle from the old pointer or puts that move ahead of the round robin, which lengthens the loop.
+
+A lane that waits between two lanes that merge on every grant is passed over by each of those grants, and is served once one of the pair leaves the bank (Design review, row F1).
+
+The layout of the first stepping is frozen, and the revision reaches it as an ECO. Its RTL and scripts stay as they are, so that make rebuilds the frozen database. ``eco/fairness.patch`` holds the change to the RTL, the bench check and the reference of the grant loop's equivalence check, and ``make eco-source`` applies it to a copy in ``build/eco_fairness/src``. An ECO script then changes the pointer logic of the eight arbiters on the finished top, with the partitions, pins and clock tree untouched and at most 300 top cells added or moved, and its result must be proved equivalent to the patched RTL.
+
+==================  ===========================================================================================
+target              result
+==================  ===========================================================================================
+``eco-source``      the patched copy and ``designs/cowes_gemv_eco.json``, whose files point into it
+``eco-bench``       the twelve bench runs on the patched copy, with the pointer checked after every grant
+``eco-wait``        one arbiter alone, the wait of a lane between two merging lanes
+``eco-grant``       the registered grant loop against its reference, both patched
+``eco-synth``       ``build/eco_fairness/synth.v``, the patched top synthesized as the top's flow does it
+``eco-selftest``    each of these checks failing on its bad input
+==================  ===========================================================================================
+
+The patched top synthesizes to 49,891 cells against the frozen RTL's 49,325 in the same flow, with the same 59 flops in each arbiter. The pointer's inputs now leave the merge beside the pops, and at synthesis the worst path into ``first`` has 682.5 ps of slack at SS against the loop's worst of 492.6 ps (493.5 ps before).
