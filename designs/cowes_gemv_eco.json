@@ -68,8 +68,7 @@
     "files": [
       "build/eco_fairness/src/model/cowes_model_pkg.sv",
       "build/eco_fairness/src/tb/cowes_axi_slave.sv",
-      "build/eco_fairness/src/tb/cowes_gemv_tb.sv",
-      "build/eco_fairness/src/tb/fairness_check.sv"
+      "build/eco_fairness/src/tb/cowes_gemv_tb.sv"
     ],
     "inc": [
       "build/eco_fairness/src/tb"

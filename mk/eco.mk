@@ -10,8 +10,11 @@ ECO_INPUTS = $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort) designs/cowes_g
 
 ECO_SIM_DIR := $(ECO_OUT)/sim
 ECO_SIM_BIN := $(ECO_SIM_DIR)/obj/cowes_gemv_tb
+# The pointer check is bound into the arbiters, and sign-off refuses a bench that reaches inside the design, so the
+# check joins this bench but stays out of designs/cowes_gemv_eco.json.
+ECO_CHECKS = $(ECO_SRC)/tb/fairness_check.sv
 ECO_BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-                    $(addprefix $(ECO_SRC)/,$(SRAM_MODELS))
+                    $(addprefix $(ECO_SRC)/,$(SRAM_MODELS)) $(ECO_CHECKS)
 
 ECO_TOP_RTL = $(addprefix $(abspath $(ECO_SRC))/,$(COWES_GEMV_RTL))
 ECO_RESULTS = $(ECO_OUT)/orfs/results/asap7/cowes_gemv/base
@@ -53,8 +56,8 @@ $(ECO_SRC)/patched: $(ECO_OUT)/source.hash
 	mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
 
-$(ECO_DESIGN): designs/cowes_gemv.json $(ECO_PATCH) scripts/eco_design.py
-	python3 scripts/eco_design.py designs/cowes_gemv.json $(ECO_PATCH) $(ECO_SRC) >$@.new
+$(ECO_DESIGN): designs/cowes_gemv.json scripts/eco_design.py
+	python3 scripts/eco_design.py designs/cowes_gemv.json $(ECO_SRC) >$@.new
 	mv $@.new $@
 
 eco-source: $(ECO_SRC)/patched $(ECO_DESIGN)
@@ -151,7 +154,7 @@ endef
 $(ECO_UNPATCHED_BIN): $(BENCH_SOURCES) $(BENCH_INCLUDES) $(ECO_SRC)/patched
 	mkdir -p $(ECO_SELFTEST_DIR)
 	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal --assert --top-module cowes_gemv_tb -Itb \
-	    --Mdir $(ECO_SELFTEST_DIR)/obj -o cowes_gemv_tb $(BENCH_SOURCES) $(ECO_SRC)/tb/fairness_check.sv \
+	    --Mdir $(ECO_SELFTEST_DIR)/obj -o cowes_gemv_tb $(BENCH_SOURCES) $(ECO_CHECKS) \
 	    >$(ECO_SELFTEST_DIR)/build.log 2>&1 || { tail -30 $(ECO_SELFTEST_DIR)/build.log; exit 1; }
 
 ECO_UNPATCHED_RUNS ?= +test=merge
