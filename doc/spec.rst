@@ -293,7 +293,7 @@ Fairness revision
 
 The second stepping changes where each bank's round-robin pointer moves after a grant. In the first stepping it moves to the lane after the winner. In the revision it moves to the lane after the highest lane that the grant served, the winner and every lane merged with it, so the next grant of that bank searches first among the lanes above all of them. A grant of lanes 1, 4 and 6 leaves the pointer at lane 7, and a grant that serves lane 7 leaves it past the last lane, where the next grant takes the lowest lane that requests, as after reset. A bank that grants nothing keeps its pointer.
 
-The pointer stays the register ``first`` of ``rr_pointer``, eight flops per bank that hold the lanes at or after the pointer, reset to all lanes and loaded on a grant. Its next value is the set of lanes above the highest lane in ``merged``, which the pops already take, so the revision adds no flop and leaves the round robin and the grant loop as deep as they were. The one-flop form, a grant flag that lets the pointer move a cycle later from the command register's lane mask, either grants in the following cycle from the old pointer or puts that move ahead of the round robin, which lengthens the loop.
+The pointer stays the register ``first`` of ``rr_pointer``, eight flops per bank that hold the lanes at or after the pointer, reset to all lanes and loaded on a grant. Its next value is the set of lanes above the highest lane in ``merged``, which the pops already take. The revision therefore adds no flop, the round robin still starts from registers, and the pointer's longer input path ends beside the pops, well short of the queues' load enables. The one-flop form, a grant flag that lets the pointer move a cycle later from the command register's lane mask, either grants in the following cycle from the old pointer or puts that move ahead of the round robin, which lengthens the loop.
 
 A lane that waits between two lanes that merge on every grant is passed over by each of those grants, and is served once one of the pair leaves the bank (Design review, row F1).
 
