@@ -40,7 +40,7 @@ define cowes_gemv_stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-.PHONY: lane_bank-abstract cowes_gemv-synth cowes_gemv-floorplan cowes_gemv-place cowes_gemv-cuts cowes_gemv-cts cowes_gemv-grt cowes_gemv-route cowes_gemv-final cowes_gemv-eco
+.PHONY: lane_bank-abstract cowes_gemv-synth cowes_gemv-floorplan cowes_gemv-place cowes_gemv-cuts cowes_gemv-cts cowes_gemv-grt cowes_gemv-route cowes_gemv-final cowes_gemv-eco cowes_gemv-fairness
 
 # PARTITION VIEWS
 # One session for each corner: with several corners loaded, every view gets the slow clock-to-output.
@@ -211,3 +211,40 @@ $(COWES_GEMV_ECO)/final.odb: $(COWES_GEMV_OUT)/eco.hash $(COWES_GEMV_OUT)/final.
 	cp $(COWES_GEMV_ECO_RESULTS)/6_final.odb $@
 
 cowes_gemv-eco: $(COWES_GEMV_ECO)/final.odb
+
+# FAIRNESS ECO
+# The second revision on the delivered top (flow/cowes_gemv/fairness.tcl): each bank's round-robin pointer logic is
+# replaced by its cells from the patched synthesis (make eco-synth, mk/eco.mk), the pointer's flops stay, the touched
+# nets are routed again, and the result is finished as the ORFS variant fairness in build/cowes_gemv/fairness/.
+# COWES_GEMV_FAIRNESS_ROUTE_PASSES counts from 0, as DETAILED_ROUTE_END_ITERATION does.
+COWES_GEMV_FAIRNESS = $(COWES_GEMV_OUT)/fairness
+COWES_GEMV_FAIRNESS_RESULTS = $(COWES_GEMV_OUT)/orfs/results/asap7/cowes_gemv/fairness
+COWES_GEMV_FAIRNESS_ROUTE_PASSES ?= 0
+
+$(COWES_GEMV_OUT)/fairness.hash: $(COWES_GEMV_OUT)/route.hash FORCE
+	@mkdir -p $(dir $@)
+	@new=$@.new.$$$$; { cat $(COWES_GEMV_OUT)/route.hash; echo '$(COWES_GEMV_FAIRNESS_ROUTE_PASSES)'; sha256sum flow/cowes_gemv/fairness.tcl scripts/fairness_map.py scripts/unannotated.tcl $(ECO_OUT)/synth.v $(LANE_BANK_GDS); } | sha256sum >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(COWES_GEMV_FAIRNESS)/final.odb: $(COWES_GEMV_OUT)/fairness.hash $(COWES_GEMV_DONE)/final.odb $(ECO_OUT)/synth.v
+	@mkdir -p $(COWES_GEMV_FAIRNESS) $(COWES_GEMV_FAIRNESS_RESULTS)
+	rm -f $(COWES_GEMV_FAIRNESS_RESULTS)/6_1_fill.odb $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.*
+	python3 scripts/fairness_map.py $(COWES_GEMV_OUT)/synth.v $(ECO_OUT)/synth.v $(COWES_GEMV_FAIRNESS)/fairness_map.tcl
+	$(COWES_GEMV_ORFS) run RUN_SCRIPT=$(abspath flow/cowes_gemv/fairness.tcl) RUN_LOG_NAME_STEM=fairness FLOW_VARIANT=fairness \
+	  FAIR_IN=$(abspath $(COWES_GEMV_RESULTS)/6_1_fill.odb) FAIR_SDC=$(abspath $(COWES_GEMV_DONE)/final.sdc) \
+	  FAIR_SPEF=$(abspath $(COWES_GEMV_DONE)/final.spef) FAIR_MAP=$(abspath $(COWES_GEMV_FAIRNESS)/fairness_map.tcl) \
+	  FAIR_OUT=$(abspath $(COWES_GEMV_FAIRNESS_RESULTS)/6_1_fill.odb) FAIR_OUT_SDC=$(abspath $(COWES_GEMV_FAIRNESS_RESULTS)/6_1_fill.sdc) \
+	  FAIR_OUT_DIR=$(abspath $(COWES_GEMV_FAIRNESS)) FAIR_LOG=$(abspath $(COWES_GEMV_FAIRNESS)/fairness.log) FAIR_ANNOTATION_TCL=$(abspath scripts/unannotated.tcl) \
+	  FAIR_ROUTE_PASSES=$(COWES_GEMV_FAIRNESS_ROUTE_PASSES) >$(COWES_GEMV_FAIRNESS)/fairness.log 2>&1
+	# The flow's run target pipes the tool through tee, which hides its exit status: the stage looks for its last line.
+	grep -q '^fairness: done' $(COWES_GEMV_FAIRNESS)/fairness.log || { tail -20 $(COWES_GEMV_FAIRNESS)/fairness.log; exit 1; }
+	grep '^fairness: [0-9]' $(COWES_GEMV_FAIRNESS)/fairness.log
+	$(COWES_GEMV_ORFS) FLOW_VARIANT=fairness do-6_report LANE_BANK_GDS=$(abspath $(LANE_BANK_GDS))
+	$(COWES_GEMV_ORFS) FLOW_VARIANT=fairness do-gds LANE_BANK_GDS=$(abspath $(LANE_BANK_GDS))
+	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.gds $(COWES_GEMV_FAIRNESS)/final.gds
+	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.v $(COWES_GEMV_FAIRNESS)/final.v
+	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_1_fill.sdc $(COWES_GEMV_FAIRNESS)/final.sdc
+	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.spef $(COWES_GEMV_FAIRNESS)/final.spef
+	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.odb $@
+
+cowes_gemv-fairness: $(COWES_GEMV_FAIRNESS)/final.odb
