@@ -220,6 +220,8 @@ cowes_gemv-eco: $(COWES_GEMV_ECO)/final.odb
 COWES_GEMV_FAIRNESS = $(COWES_GEMV_OUT)/fairness
 COWES_GEMV_FAIRNESS_RESULTS = $(COWES_GEMV_OUT)/orfs/results/asap7/cowes_gemv/fairness
 COWES_GEMV_FAIRNESS_ROUTE_PASSES ?= 0
+# The patched synthesis of mk/eco.mk, which is read after this file.
+ECO_OUT ?= build/eco_fairness
 
 $(COWES_GEMV_OUT)/fairness.hash: $(COWES_GEMV_OUT)/route.hash FORCE
 	@mkdir -p $(dir $@)
