@@ -297,17 +297,18 @@ The pointer stays the register ``first`` of ``rr_pointer``, eight flops per bank
 
 A lane that waits between two lanes that merge on every grant is passed over by each of those grants, and is served once one of the pair leaves the bank (Design review, row F1).
 
-The layout of the first stepping is frozen, and the revision reaches it as an ECO. Its RTL and scripts stay as they are, so that make rebuilds the frozen database. ``eco/fairness.patch`` holds the change to the RTL, the bench check and the reference of the grant loop's equivalence check, and ``make eco-source`` applies it to a copy in ``build/eco_fairness/src``. An ECO script then changes the pointer logic of the eight arbiters on the finished top, with the partitions, pins and clock tree untouched and at most 300 top cells added or moved, and its result must be proved equivalent to the patched RTL.
+The layout of the first stepping is frozen, and the revision reaches it as an ECO. Its RTL and scripts stay as they are, so that make rebuilds the frozen database. ``eco/fairness.patch`` holds the change to the RTL, the bench check and the reference of the grant loop's equivalence check, and ``make eco-source`` applies it to a copy in ``build/eco_fairness/src``. The ECO on the layout is ``make cowes_gemv-fairness`` (flow/cowes_gemv/fairness.tcl) on the delivered top. It takes each bank's pointer logic out and puts in that bank's pointer cells from the patched synthesis, which ``scripts/fairness_map.py`` lists, at the centroid of the old ones. The pointer's flops, their scan and clock connections and any hold buffers in front of them stay. The merged bits are taken from the nets that the arbiter's ``cmd_lanes`` register stores. Only the new cells are legalized, with every other cell locked, and only the nets that they touch are routed again. The partitions, pins and clock tree are untouched, and the cells added stay under 300. ``signoff/cowes_gemv_eco.toml`` judges the result with the top's limits, its ``equiv`` check against the patched synthesis and a ``[frozen]`` table that allows only the pointers' own cells to change.
 
-==================  ===========================================================================================
-target              result
-==================  ===========================================================================================
-``eco-source``      the patched copy and ``designs/cowes_gemv_eco.json``, whose files point into it
-``eco-bench``       the twelve bench runs on the patched copy, with the pointer checked after every grant
-``eco-wait``        one arbiter alone, the wait of a lane between two merging lanes
-``eco-grant``       the registered grant loop against its reference, both patched
-``eco-synth``       ``build/eco_fairness/synth.v``, the patched top synthesized as the top's flow does it
-``eco-selftest``    each of these checks failing on its bad input
-==================  ===========================================================================================
+=======================  =====================================================================================
+target                   result
+=======================  =====================================================================================
+``eco-source``           the patched copy and ``designs/cowes_gemv_eco.json``, whose files point into it
+``eco-bench``            the twelve bench runs on the patched copy, with the pointer checked after every grant
+``eco-wait``             one arbiter alone, the wait of a lane between two merging lanes
+``eco-grant``            the registered grant loop against its reference, both patched
+``eco-synth``            ``build/eco_fairness/synth.v``, the patched top synthesized as the top's flow does it
+``cowes_gemv-fairness``  the ECO on the delivered top's layout, in ``build/cowes_gemv/fairness``
+``eco-selftest``         each of these checks failing on its bad input
+=======================  =====================================================================================
 
 The patched top synthesizes to 49,891 cells against the frozen RTL's 49,325 in the same flow, with the same 59 flops in each arbiter. The pointer's inputs now leave the merge beside the pops, and at synthesis the worst path into ``first`` has 682.5 ps of slack at SS against the loop's worst of 492.6 ps (493.5 ps before).

@@ -516,3 +516,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 15,099 (router)
      - 136,441 (design area, finish)
      - 029-functional-revision-run-46.rst
+   * - 47
+     - cowes_gemv
+     - run 46's synthesis and partition, from the floorplan with the partition grid's halo at 0.27 um (commit a167c9e, 12 threads, 03:52 to 06:03): -178.0 ps setup and -6.9 ps hold after the global route hook's repairs, two detailed-route passes, finish and GDS; whole sign-off at commit 3f1f6e2: SIGNOFF OPEN, 22 passed, open routing, ir, drc, lvs, slack, clocks, electrical; VDD drop 3.11% (record 030); the delivered top
+     - -251.3 (finish report and sign-off)
+     - -7,689 (finish report)
+     - -51.1 at FF (sign-off)
+     - 3,576
+     - 16,494 (router)
+     - 136,443 (design area, finish)
+     - 030-grid-edges-cluster-trials-and-fairness-eco-run-47.rst

@@ -3,20 +3,20 @@ cowes_gemv,bench_columns,4
 cowes_gemv,bench_cycles,64737
 cowes_gemv,bench_downproj_cycles,4096
 cowes_gemv,bench_hit_latency_cycles,9
-cowes_gemv,cell_area_um2,9249.25
+cowes_gemv,cell_area_um2,9250.67
 cowes_gemv,core_area_um2,184492
 cowes_gemv,die_area_um2,186476
 cowes_gemv,downproj_column_cycles,16384
 cowes_gemv,excepted_endpoints,2734
 cowes_gemv,exceptions,16
-cowes_gemv,hold_slack_ns,-0.050296
+cowes_gemv,hold_slack_ns,-0.051125
 cowes_gemv,max_delays_ns,16.176
 cowes_gemv,period_ns,1.176
-cowes_gemv,power_mw,329.08
-cowes_gemv,setup_slack_ns,-0.224627
+cowes_gemv,power_mw,329.093
+cowes_gemv,setup_slack_ns,-0.251301
 cowes_gemv,synth_cells,49325
 cowes_gemv,timed_endpoints,45974
-cowes_gemv,wire_length_um,1.32328e+06
+cowes_gemv,wire_length_um,1.32586e+06
 lane_bank,bench_columns,4
 lane_bank,bench_cycles,64737
 lane_bank,bench_downproj_cycles,4096
