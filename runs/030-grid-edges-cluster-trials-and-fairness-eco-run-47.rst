@@ -143,12 +143,25 @@ patched synthesis passed (6 of 6 items, 62 s) and ``frozen`` passed with the poi
 changes allowed). The first ``frozen`` run failed on two ``clkload`` cells of the clock tree, which the edit had taken
 for idle buffers; the edit now looks only at the drivers of the nets that it changed.
 
-On run 47's routed top, ``make cowes_gemv-fairness`` made the same edit: ``fairness: 256 logic cells removed, 264
-added, 8 idle buffers removed, 136 nets emptied, 460 nets changed``. Its first two attempts (7 and 6 threads) were
-stopped in the detailed route's first pass by the kernel's out-of-memory killer (``Out of memory: Killed process
-29848 (openroad.bin) ... anon-rss:26702108kB``), since the router took 26 GB beside the top's sign-off. The third
-attempt runs on 4 threads.
+On run 47's routed top, ``make cowes_gemv-fairness`` (commit 626eb0a) made the same edit: ``fairness: 256 logic
+cells removed, 264 added, 8 idle buffers removed, 136 nets emptied, 460 nets changed``. Its first two attempts (7 and
+6 threads) were stopped in the detailed route's first pass by the kernel's out-of-memory killer (``Out of memory:
+Killed process 29848 (openroad.bin) ... anon-rss:26702108kB``), since the router took 26 GB beside the top's
+sign-off. The third attempt, on 4 threads (07:15 to 08:22), ran the router's one pass that
+COWES_GEMV_FAIRNESS_ROUTE_PASSES = 0 gives; it ended with ``Number of violations = 25610`` (run 47's route left
+16,494), and the stage then stopped on its own open-net test:
 
+::
+
+   Error: fairness.tcl, 228 fairness: 1032 drivers with loads are not fully extracted (open nets), first
+   {u_arb_cluster/g_bank\[0\].u_arbiter/u_pointer/eco__41_/Y} ...
+
+A scratch query of the written database found a wire on every net with two pins or more, the 136 new nets included,
+so the opens are most likely breaks that the router's first pass left inside wires, as the top's other ECO left two
+after four passes (record 028), and not nets that went unrouted. They were not traced further. So the ECO has no finished layout yet, and its sign-off
+(signoff/cowes_gemv_eco.toml) has not been run on run 47. The next attempt is more passes
+(COWES_GEMV_FAIRNESS_ROUTE_PASSES = 3, about two hours on this top) with the machine to itself, or a route limited to
+the changed nets, which the router here does not offer.
 Not run
 -------
 

@@ -526,3 +526,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 16,494 (router)
      - 136,443 (design area, finish)
      - 030-grid-edges-cluster-trials-and-fairness-eco-run-47.rst
+   * - 47
+     - cowes_gemv, fairness ECO
+     - make cowes_gemv-fairness on run 47's routed top (commit 626eb0a, 4 threads, 07:15 to 08:22, after two attempts stopped by the out-of-memory killer): 256 pointer logic cells removed, 264 added, one detailed-route pass; stopped on 1,032 drivers not fully extracted (record 030)
+     -
+     -
+     -
+     -
+     - 25,610 (router)
+     -
+     - 030-grid-edges-cluster-trials-and-fairness-eco-run-47.rst

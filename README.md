@@ -53,7 +53,7 @@ Open, each with its figure in signoff/pending:
 - the partition's own clock budget of the plan (241.7 ps against 190 ps, run 28)
 - three survivors of earlier partition mutant draws that are most likely equivalent, argued and not proven
 - the bench item: which of two statistics beats counts a hit returned in the grant's cycle cannot be told at the ports (hit-latency-grant-cycle)
-- the fairness revision on the layout: `make cowes_gemv-fairness` and signoff/cowes_gemv_eco.toml (record 030); the revision carries every open item of the top, so it cannot read `SIGNOFF PASS` before the top does
+- the fairness revision on the layout: `make cowes_gemv-fairness` made its edit on run 47's top (equiv and frozen pass on the same edit of run 46's top), but after the router's one pass it stopped on 1,032 open drivers, so the revision has no finished layout and signoff/cowes_gemv_eco.toml has not been run on it (fairness-eco-route, record 030); it also carries every open item of the top
 
 Not built or not started:
 - the top's hand-off views: make builds the partition's Liberty and LEF (`make lane_bank-views`), but no Liberty or LEF of the top, and no make target builds the top's hand-off views
