@@ -76,3 +76,44 @@ checks-selftest:
 	$(call expect_failure,vt_mix_missing_database,cannot read,\
 	  VT_MIX_ODB=$(SELFTEST_DIR)/none.odb openroad -no_init -exit -threads 2 scripts/vt_mix.tcl)
 	@echo "selftest: PASS, every check failed on its bad input"
+
+# OPEN-NET CHECK
+# scripts/open_nets.tcl, which the top's ECO stages run after their final report, on a small finished block: the
+# flow's own example design gcd, built here through the flow (about three minutes on two threads). It must pass on the
+# block as routed, and fail on a copy with three nets' wires taken off (tests/cases/open_nets_break.tcl) and on a
+# missing SPEF.
+OPEN_NETS_SELFTEST_DIR := $(CHECKS_DIR)/open_nets
+OPEN_NETS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+  WORK_HOME=$(abspath $(OPEN_NETS_SELFTEST_DIR)/orfs) NUM_CORES=2 \
+  OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
+OPEN_NETS_GCD = $(abspath $(OPEN_NETS_SELFTEST_DIR)/orfs/results/asap7/gcd/base)
+OPEN_NETS_RUN = $(OPEN_NETS_ORFS) run RUN_SCRIPT=$(abspath scripts/open_nets.tcl) OPEN_ANNOTATION_TCL=$(abspath scripts/unannotated.tcl)
+
+.PHONY: open-nets-selftest
+open-nets-selftest:
+	@rm -rf $(OPEN_NETS_SELFTEST_DIR)
+	@mkdir -p $(OPEN_NETS_SELFTEST_DIR)
+	$(OPEN_NETS_ORFS) >$(OPEN_NETS_SELFTEST_DIR)/gcd.log 2>&1 || { tail -20 $(OPEN_NETS_SELFTEST_DIR)/gcd.log; exit 1; }
+	test -s $(OPEN_NETS_GCD)/6_final.odb && test -s $(OPEN_NETS_GCD)/6_final.spef
+	$(OPEN_NETS_RUN) RUN_LOG_NAME_STEM=open_nets_routed OPEN_ODB=$(OPEN_NETS_GCD)/6_final.odb OPEN_SPEF=$(OPEN_NETS_GCD)/6_final.spef \
+	  >$(OPEN_NETS_SELFTEST_DIR)/routed.log 2>&1
+	@grep -q '^open nets: none' $(OPEN_NETS_SELFTEST_DIR)/routed.log \
+	  || { tail -20 $(OPEN_NETS_SELFTEST_DIR)/routed.log; echo "open-nets selftest: FAIL, the routed block did not pass"; exit 1; }
+	@echo "open-nets selftest: the routed block passes: $$(grep -m1 '^open nets' $(OPEN_NETS_SELFTEST_DIR)/routed.log)"
+	$(OPEN_NETS_ORFS) run RUN_SCRIPT=$(abspath tests/cases/open_nets_break.tcl) RUN_LOG_NAME_STEM=open_nets_break \
+	  BREAK_ODB=$(OPEN_NETS_GCD)/6_final.odb BREAK_OUT_ODB=$(abspath $(OPEN_NETS_SELFTEST_DIR))/broken.odb \
+	  BREAK_OUT_SPEF=$(abspath $(OPEN_NETS_SELFTEST_DIR))/broken.spef >$(OPEN_NETS_SELFTEST_DIR)/break.log 2>&1
+	@grep -q '^open_nets_break: done' $(OPEN_NETS_SELFTEST_DIR)/break.log || { tail -20 $(OPEN_NETS_SELFTEST_DIR)/break.log; exit 1; }
+	# The flow's run target hides the exit status: a case passes when the log names the fault and lacks the passing line.
+	$(OPEN_NETS_RUN) RUN_LOG_NAME_STEM=open_nets_broken OPEN_ODB=$(abspath $(OPEN_NETS_SELFTEST_DIR))/broken.odb \
+	  OPEN_SPEF=$(abspath $(OPEN_NETS_SELFTEST_DIR))/broken.spef >$(OPEN_NETS_SELFTEST_DIR)/broken.log 2>&1 || true
+	@grep -q '^Error: .*open nets: 3 drivers with loads are not fully extracted' $(OPEN_NETS_SELFTEST_DIR)/broken.log \
+	  && ! grep -q '^open nets: none' $(OPEN_NETS_SELFTEST_DIR)/broken.log \
+	  || { tail -20 $(OPEN_NETS_SELFTEST_DIR)/broken.log; echo "open-nets selftest: FAIL, three open nets were not found"; exit 1; }
+	@echo "open-nets selftest: three open nets fail as expected: $$(grep -m1 '^Error' $(OPEN_NETS_SELFTEST_DIR)/broken.log)"
+	$(OPEN_NETS_RUN) RUN_LOG_NAME_STEM=open_nets_no_spef OPEN_ODB=$(OPEN_NETS_GCD)/6_final.odb \
+	  OPEN_SPEF=$(abspath $(OPEN_NETS_SELFTEST_DIR))/none.spef >$(OPEN_NETS_SELFTEST_DIR)/no_spef.log 2>&1 || true
+	@grep -q '^Error: .*open nets: no file' $(OPEN_NETS_SELFTEST_DIR)/no_spef.log && ! grep -q '^open nets: none' $(OPEN_NETS_SELFTEST_DIR)/no_spef.log \
+	  || { tail -20 $(OPEN_NETS_SELFTEST_DIR)/no_spef.log; echo "open-nets selftest: FAIL, a missing SPEF was not an error"; exit 1; }
+	@echo "open-nets selftest: a missing SPEF fails as expected: $$(grep -m1 '^Error' $(OPEN_NETS_SELFTEST_DIR)/no_spef.log)"
+	@echo "open-nets selftest: PASS"

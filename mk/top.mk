@@ -172,7 +172,8 @@ cowes_gemv-final: $(COWES_GEMV_OUT)/final.odb
 # ECO
 # The last fixes on the finished top (flow/cowes_gemv/eco.tcl): hold repair at the fast corner on the extracted
 # parasitics, then more detailed-route passes on the routed database, finished again as the ORFS variant eco, in
-# build/cowes_gemv/eco/. The stage stops when a net is left open (a driver with loads only partly extracted). COWES_GEMV_ECO_ROUTE_PASSES is the router's last pass,
+# build/cowes_gemv/eco/. The stage stops when a net is left open (a driver with loads only partly extracted in the
+# flow's final report, scripts/open_nets.tcl). COWES_GEMV_ECO_ROUTE_PASSES is the router's last pass,
 # counted from 0 as DETAILED_ROUTE_END_ITERATION is: 3 gives four passes. On run 44's routed top the router's first
 # pass alone, with no edit, took its 19,330 violations to 18,526 in 24 minutes on 10 threads (scratch run, record 028).
 COWES_GEMV_ECO = $(COWES_GEMV_OUT)/eco
@@ -185,7 +186,7 @@ COWES_GEMV_ECO_SETTINGS = $(COWES_GEMV_ECO_ROUTE_PASSES) $(COWES_GEMV_ECO_HOLD_R
 
 $(COWES_GEMV_OUT)/eco.hash: $(COWES_GEMV_OUT)/route.hash FORCE
 	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; { cat $(COWES_GEMV_OUT)/route.hash; echo '$(COWES_GEMV_ECO_SETTINGS)'; sha256sum flow/cowes_gemv/eco.tcl scripts/unannotated.tcl $(LANE_BANK_GDS); } | sha256sum >$$new; \
+	@new=$@.new.$$$$; { cat $(COWES_GEMV_OUT)/route.hash; echo '$(COWES_GEMV_ECO_SETTINGS)'; sha256sum flow/cowes_gemv/eco.tcl scripts/open_nets.tcl scripts/unannotated.tcl $(LANE_BANK_GDS); } | sha256sum >$$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(COWES_GEMV_ECO)/final.odb: $(COWES_GEMV_OUT)/eco.hash $(COWES_GEMV_OUT)/final.odb
@@ -195,13 +196,17 @@ $(COWES_GEMV_ECO)/final.odb: $(COWES_GEMV_OUT)/eco.hash $(COWES_GEMV_OUT)/final.
 	  ECO_IN=$(abspath $(COWES_GEMV_RESULTS)/6_1_fill.odb) ECO_SDC=$(abspath $(COWES_GEMV_OUT)/final.sdc) \
 	  ECO_SPEF=$(abspath $(COWES_GEMV_OUT)/final.spef) ECO_OUT=$(abspath $(COWES_GEMV_ECO_RESULTS)/6_1_fill.odb) \
 	  ECO_OUT_SDC=$(abspath $(COWES_GEMV_ECO_RESULTS)/6_1_fill.sdc) ECO_OUT_DIR=$(abspath $(COWES_GEMV_ECO)) \
-	  ECO_LOG=$(abspath $(COWES_GEMV_ECO)/eco.log) ECO_ANNOTATION_TCL=$(abspath scripts/unannotated.tcl) ECO_ROUTE_PASSES=$(COWES_GEMV_ECO_ROUTE_PASSES) \
+	  ECO_LOG=$(abspath $(COWES_GEMV_ECO)/eco.log) ECO_ROUTE_PASSES=$(COWES_GEMV_ECO_ROUTE_PASSES) \
 	  ECO_HOLD_REPAIR=$(COWES_GEMV_ECO_HOLD_REPAIR) ECO_HOLD_MARGIN=$(COWES_GEMV_ECO_HOLD_MARGIN) \
 	  ECO_HOLD_BUFFER_PERCENT=$(COWES_GEMV_ECO_HOLD_BUFFER_PERCENT) >$(COWES_GEMV_ECO)/eco.log 2>&1
 	# The flow's run target pipes the tool through tee, which hides its exit status: the stage looks for its last line.
-	grep -q '^eco: after the edits' $(COWES_GEMV_ECO)/eco.log || { tail -20 $(COWES_GEMV_ECO)/eco.log; exit 1; }
+	grep -q '^eco: done' $(COWES_GEMV_ECO)/eco.log || { tail -20 $(COWES_GEMV_ECO)/eco.log; exit 1; }
 	test -s $(COWES_GEMV_ECO_RESULTS)/6_1_fill.odb
 	$(COWES_GEMV_ORFS) FLOW_VARIANT=eco do-6_report LANE_BANK_GDS=$(abspath $(LANE_BANK_GDS))
+	$(COWES_GEMV_ORFS) run RUN_SCRIPT=$(abspath scripts/open_nets.tcl) RUN_LOG_NAME_STEM=open_nets FLOW_VARIANT=eco \
+	  OPEN_ODB=$(abspath $(COWES_GEMV_ECO_RESULTS)/6_final.odb) OPEN_SPEF=$(abspath $(COWES_GEMV_ECO_RESULTS)/6_final.spef) \
+	  OPEN_ANNOTATION_TCL=$(abspath scripts/unannotated.tcl) >$(COWES_GEMV_ECO)/open_nets.log 2>&1
+	grep -q '^open nets: none' $(COWES_GEMV_ECO)/open_nets.log || { grep '^open nets\|^Error' $(COWES_GEMV_ECO)/open_nets.log | head -24; exit 1; }
 	$(COWES_GEMV_ORFS) FLOW_VARIANT=eco do-gds LANE_BANK_GDS=$(abspath $(LANE_BANK_GDS))
 	cp $(COWES_GEMV_ECO_RESULTS)/6_final.gds $(COWES_GEMV_ECO)/final.gds
 	cp $(COWES_GEMV_ECO_RESULTS)/6_final.v $(COWES_GEMV_ECO)/final.v
@@ -216,16 +221,20 @@ cowes_gemv-eco: $(COWES_GEMV_ECO)/final.odb
 # The second revision on the delivered top (flow/cowes_gemv/fairness.tcl): each bank's round-robin pointer logic is
 # replaced by its cells from the patched synthesis (make eco-synth, mk/eco.mk), the pointer's flops stay, the touched
 # nets are routed again, and the result is finished as the ORFS variant fairness in build/cowes_gemv/fairness/.
-# COWES_GEMV_FAIRNESS_ROUTE_PASSES counts from 0, as DETAILED_ROUTE_END_ITERATION does.
+# COWES_GEMV_FAIRNESS_ROUTE_PASSES is the router's last pass, counted from 0 as DETAILED_ROUTE_END_ITERATION is. On a
+# routed database the router's passes 0 to 2 route only the nets without wires, the ECO's, and keep every other wire;
+# from pass 3 on it reworks every region with a violation, which on this top is the whole middle channel. The default,
+# 2, is the three passes of the first kind. The stage stops when a driver with loads is not fully extracted in the
+# flow's final report (scripts/open_nets.tcl, a session of its own).
 COWES_GEMV_FAIRNESS = $(COWES_GEMV_OUT)/fairness
 COWES_GEMV_FAIRNESS_RESULTS = $(COWES_GEMV_OUT)/orfs/results/asap7/cowes_gemv/fairness
-COWES_GEMV_FAIRNESS_ROUTE_PASSES ?= 0
+COWES_GEMV_FAIRNESS_ROUTE_PASSES ?= 2
 # The patched synthesis of mk/eco.mk, which is read after this file.
 ECO_OUT ?= build/eco_fairness
 
 $(COWES_GEMV_OUT)/fairness.hash: $(COWES_GEMV_OUT)/route.hash FORCE
 	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; { cat $(COWES_GEMV_OUT)/route.hash; echo '$(COWES_GEMV_FAIRNESS_ROUTE_PASSES)'; sha256sum flow/cowes_gemv/fairness.tcl scripts/fairness_map.py scripts/unannotated.tcl $(ECO_OUT)/synth.v $(LANE_BANK_GDS); } | sha256sum >$$new; \
+	@new=$@.new.$$$$; { cat $(COWES_GEMV_OUT)/route.hash; echo '$(COWES_GEMV_FAIRNESS_ROUTE_PASSES)'; sha256sum flow/cowes_gemv/fairness.tcl scripts/fairness_map.py scripts/open_nets.tcl scripts/unannotated.tcl $(ECO_OUT)/synth.v $(LANE_BANK_GDS); } | sha256sum >$$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(COWES_GEMV_FAIRNESS)/final.odb: $(COWES_GEMV_OUT)/fairness.hash $(COWES_GEMV_DONE)/final.odb $(ECO_OUT)/synth.v
@@ -236,12 +245,16 @@ $(COWES_GEMV_FAIRNESS)/final.odb: $(COWES_GEMV_OUT)/fairness.hash $(COWES_GEMV_D
 	  FAIR_IN=$(abspath $(COWES_GEMV_RESULTS)/6_1_fill.odb) FAIR_SDC=$(abspath $(COWES_GEMV_DONE)/final.sdc) \
 	  FAIR_SPEF=$(abspath $(COWES_GEMV_DONE)/final.spef) FAIR_MAP=$(abspath $(COWES_GEMV_FAIRNESS)/fairness_map.tcl) \
 	  FAIR_OUT=$(abspath $(COWES_GEMV_FAIRNESS_RESULTS)/6_1_fill.odb) FAIR_OUT_SDC=$(abspath $(COWES_GEMV_FAIRNESS_RESULTS)/6_1_fill.sdc) \
-	  FAIR_OUT_DIR=$(abspath $(COWES_GEMV_FAIRNESS)) FAIR_LOG=$(abspath $(COWES_GEMV_FAIRNESS)/fairness.log) FAIR_ANNOTATION_TCL=$(abspath scripts/unannotated.tcl) \
+	  FAIR_OUT_DIR=$(abspath $(COWES_GEMV_FAIRNESS)) FAIR_LOG=$(abspath $(COWES_GEMV_FAIRNESS)/fairness.log) \
 	  FAIR_ROUTE_PASSES=$(COWES_GEMV_FAIRNESS_ROUTE_PASSES) >$(COWES_GEMV_FAIRNESS)/fairness.log 2>&1
 	# The flow's run target pipes the tool through tee, which hides its exit status: the stage looks for its last line.
 	grep -q '^fairness: done' $(COWES_GEMV_FAIRNESS)/fairness.log || { tail -20 $(COWES_GEMV_FAIRNESS)/fairness.log; exit 1; }
 	grep '^fairness: [0-9]' $(COWES_GEMV_FAIRNESS)/fairness.log
 	$(COWES_GEMV_ORFS) FLOW_VARIANT=fairness do-6_report LANE_BANK_GDS=$(abspath $(LANE_BANK_GDS))
+	$(COWES_GEMV_ORFS) run RUN_SCRIPT=$(abspath scripts/open_nets.tcl) RUN_LOG_NAME_STEM=open_nets FLOW_VARIANT=fairness \
+	  OPEN_ODB=$(abspath $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.odb) OPEN_SPEF=$(abspath $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.spef) \
+	  OPEN_ANNOTATION_TCL=$(abspath scripts/unannotated.tcl) >$(COWES_GEMV_FAIRNESS)/open_nets.log 2>&1
+	grep -q '^open nets: none' $(COWES_GEMV_FAIRNESS)/open_nets.log || { grep '^open nets\|^Error' $(COWES_GEMV_FAIRNESS)/open_nets.log | head -24; exit 1; }
 	$(COWES_GEMV_ORFS) FLOW_VARIANT=fairness do-gds LANE_BANK_GDS=$(abspath $(LANE_BANK_GDS))
 	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.gds $(COWES_GEMV_FAIRNESS)/final.gds
 	cp $(COWES_GEMV_FAIRNESS_RESULTS)/6_final.v $(COWES_GEMV_FAIRNESS)/final.v

@@ -51,6 +51,7 @@ signoff_step cowes_gemv_early signoff/cowes_gemv.toml --early build/cowes_gemv/s
 # OWN CHECKS
 step checks_selftest make checks-selftest
 step targets_selftest make targets-selftest
+step open_nets_selftest make open-nets-selftest
 step fourstate make fourstate
 step grant_equivalence scripts/grant_equivalence.sh
 step scan_shift make scan-shift-lane_bank SCAN_LANE_BANK=build/lane_bank/placed.odb

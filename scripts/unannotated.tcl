@@ -1,5 +1,6 @@
-# Drivers with loads that have no parasitics, or only part of them, after extraction or read_spef in the session that
-# sources this file: a net that the router left open is extracted in part. Outputs that drive nothing, such as the
+# Drivers with loads that have no parasitics, or only part of them, after read_spef in the session that sources this
+# file: a net that the router left open is extracted in part. extract_parasitics alone does not annotate the timer, so
+# the SPEF that it wrote has to be read (scripts/open_nets.tcl). Outputs that drive nothing, such as the
 # clock tree's dummy loads, are left out, as in scripts/flat_timing.tcl. Returns the pins' (or ports') names; a line
 # of the report that names neither a pin nor a port is an error.
 proc cowes_unannotated_drivers {} {

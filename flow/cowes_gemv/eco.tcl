@@ -152,16 +152,11 @@ while {[catch {detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_drc.rpt -drout
   puts "eco: [$net getName] at $pin has no access point; it loses its wire, and the route starts again"
 }
 check_placement -verbose
-# The database is written before extraction, which drops the router's minimum-area patches (partition, record 021).
+# The database is written before any extraction, which drops the router's minimum-area patches (partition, record 021).
 write_db $::env(ECO_OUT)
 write_sdc $::env(ECO_OUT_SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 # A net that the router leaves open is extracted in part. Run 45's passes laid clock_trunk_25 and clock_trunk_45 again
 # and left both open at their drivers' M1 pins (sign-off's lvs, record 028), which the route's own report does not
-# show: the stage stops on such a net, so that its result is never delivered.
-source $::env(ECO_ANNOTATION_TCL)
-set open_drivers [cowes_unannotated_drivers]
-if {[llength $open_drivers] > 0} {
-  error "eco: [llength $open_drivers] drivers with loads are not fully extracted (open nets), first [lrange $open_drivers 0 3]"
-}
-report_state "after the edits, on extracted parasitics"
+# show: the stage stops on such a net after the flow's final report, in a session of its own (scripts/open_nets.tcl),
+# since here the timer keeps the SPEF read before the edits, which extract_parasitics does not replace.
+puts "eco: done"

@@ -216,15 +216,9 @@ while {[catch {detailed_route -output_drc $::env(FAIR_OUT_DIR)/fairness_drc.rpt 
   puts "fairness: [$net getName] at [lindex $pins end] has no access point; it loses its wire, and the route starts again"
 }
 check_placement -verbose
+# The database is written before any extraction, which drops the router's minimum-area patches (partition, record 021).
 write_db $::env(FAIR_OUT)
 write_sdc $::env(FAIR_OUT_SDC)
-
-# OPEN NETS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-source $::env(FAIR_ANNOTATION_TCL)
-set open_drivers [cowes_unannotated_drivers]
-if {[llength $open_drivers] > 0} {
-  error "fairness: [llength $open_drivers] drivers with loads are not fully extracted (open nets), first [lrange $open_drivers 0 3]"
-}
-report_state "after the edits, on extracted parasitics"
+# Open nets are looked for after the flow's final report, in a session of its own (scripts/open_nets.tcl): here the
+# timer keeps the SPEF read before the edits, which extract_parasitics does not replace.
 puts "fairness: done"
