@@ -156,12 +156,12 @@ COWES_GEMV_FAIRNESS_ROUTE_PASSES = 0 gives; it ended with ``Number of violations
    Error: fairness.tcl, 228 fairness: 1032 drivers with loads are not fully extracted (open nets), first
    {u_arb_cluster/g_bank\[0\].u_arbiter/u_pointer/eco__41_/Y} ...
 
-A scratch query of the written database found a wire on every net with two pins or more, the 136 new nets included,
-so the opens are most likely breaks that the router's first pass left inside wires, as the top's other ECO left two
-after four passes (record 028), and not nets that went unrouted. They were not traced further. So the ECO has no finished layout yet, and its sign-off
-(signoff/cowes_gemv_eco.toml) has not been run on run 47. The next attempt is more passes
-(COWES_GEMV_FAIRNESS_ROUTE_PASSES = 3, about two hours on this top) with the machine to itself, or a route limited to
-the changed nets, which the router here does not offer.
+A scratch query of the written database found a wire on every net with two pins or more, the 136 new nets included.
+The test itself was at fault (record 031): extract_parasitics does not annotate the timer, so the test read the SPEF
+from before the edits, which has no net of a new cell and gives each changed net its old pins; the first driver named
+is a new cell's. The 1,032 drivers were not traced one by one, and they are no finding about the route. So the ECO has
+no finished layout from run 47, and its sign-off (signoff/cowes_gemv_eco.toml) was not run on run 47.
+
 Not run
 -------
 

@@ -528,7 +528,7 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 030-grid-edges-cluster-trials-and-fairness-eco-run-47.rst
    * - 47
      - cowes_gemv, fairness ECO
-     - make cowes_gemv-fairness on run 47's routed top (commit 626eb0a, 4 threads, 07:15 to 08:22, after two attempts stopped by the out-of-memory killer): 256 pointer logic cells removed, 264 added, one detailed-route pass; stopped on 1,032 drivers not fully extracted (record 030)
+     - make cowes_gemv-fairness on run 47's routed top (commit 626eb0a, 4 threads, 07:15 to 08:22, after two attempts stopped by the out-of-memory killer): 256 pointer logic cells removed, 264 added, one detailed-route pass; stopped by its open-net test, which read the SPEF from before the edits and named 1,032 new or changed drivers (records 030 and 031)
      -
      -
      -
@@ -536,3 +536,23 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 25,610 (router)
      -
      - 030-grid-edges-cluster-trials-and-fairness-eco-run-47.rst
+   * - 48
+     - lane_bank
+     - rebuilt from an empty build folder on a new machine at commit 39de1df through the layout repair stage and views (10 threads, 20:13 to 22:10); its whole sign-off at the same commit: SIGNOFF PASS lane_bank, 29 passed, every figure equal to run 46's (record 031)
+     - +46.2 (sign-off)
+     -
+     - +7.1 (sign-off)
+     -
+     - 0
+     - 5,491.5 (sign-off)
+     - 031-release-run-and-open-net-check-run-48.rst
+   * - 48
+     - cowes_gemv
+     - rebuilt from an empty build folder at commit 39de1df on run 48's partition (12 threads, 22:12 to 01:10): 58,905 and 16,494 violations after the two detailed-route passes, finish and GDS, the figures of run 47; whole sign-off not run (record 031)
+     - -251.3 (finish report)
+     - -7,689 (finish report)
+     -
+     - 3,576
+     - 16,494 (router)
+     - 136,443 (design area, finish)
+     - 031-release-run-and-open-net-check-run-48.rst

@@ -1,0 +1,86 @@
+The release run, the ECO stages' open-net check and the fairness ECO: run 48
+===========================================================================
+
+``make signoff`` from a clean checkout of commit 9b45be1 stopped in the fairness ECO's stage and signed off nothing,
+neither the partition nor the top. This record gives the two faults behind that, what changed, and run 48, which
+rebuilt both levels from an empty build folder on a new machine to test the changes.
+
+Each figure below is the tool's own, read from its log or report. Slack is at SS unless a line says FF.
+
+The release run stopped at its first failing stage
+--------------------------------------------------
+
+The target built the partition, the top, the patched synthesis and the fairness ECO in one make call before any
+sign-off, so a failing ECO ended the run with no sign-off at all. Now (commit 20f09bd) each configuration is built and
+signed off in turn: the partition, the top on it, and the ECO on the top. A failing build is listed as a miss with its
+log's last lines, the levels built on it are skipped as misses, and the rest go on; then the project's own checks run,
+each listed as pass or miss, those whose level was not built listed as misses without running. Every line goes to
+build/signoff/summary.txt as well, and the target fails unless each level reads ``SIGNOFF PASS`` and each check
+passes. With stand-in targets (a missing make target as the top's build, ``help`` as a check) the target listed:
+
+::
+
+   MISS  cowes_gemv: the build (no-such-target) failed, not signed off; its last lines:
+         make[1]: *** No rule to make target 'no-such-target'.  Stop.
+   MISS  cowes_gemv_eco: not built, since cowes_gemv was not built
+   pass  help
+
+and exited with 2.
+
+The ECO stages' open-net test read the SPEF from before the edits
+-----------------------------------------------------------------
+
+The fairness stage stopped on run 47's top because its last test named 1,032 drivers "not fully extracted" (record
+030). The test called extract_parasitics and then read the timer's annotation in the same session. On the flow's
+example block gcd, routed here for the purpose, a fresh session found 444 unannotated drivers before
+extract_parasitics and the same 444 after it; with the block's SPEF read first it found 13 (outputs with no load),
+and after the wires of three nets were taken off and extract_parasitics was run, still the same 13. So
+extract_parasitics does not annotate the timer, and the test read the SPEF from before the edits: a new cell's
+driver, such as the first of the 1,032 (``u_pointer/eco__41_/Y``), reads as open, and a net opened by the router reads
+as whole. The top's own ECO stage (flow/cowes_gemv/eco.tcl) had the same test.
+
+Both stages now look for open nets after the flow's final report, which extracts the ECO's database in a session of
+its own and writes 6_final.spef: scripts/open_nets.tcl reads 6_final.odb with that SPEF and stops on any driver with
+loads that is not fully annotated, before the GDS is streamed (commit 39de1df). ``make open-nets-selftest`` builds
+gcd through the flow and sees the check pass on it (``open nets: none``), fail on a copy with three nets' wires taken
+off (``open nets: 3 drivers with loads are not fully extracted``; tests/cases/open_nets_break.tcl writes the copy and
+extracts it) and fail on a missing SPEF, in 2 min 23 s. CI runs it.
+
+How many router passes the fairness ECO takes
+---------------------------------------------
+
+OpenROAD's published router source (FlexDR's main loop, read, not traced in the installed build) turns its rip-up mode to INCR for passes 0 to 2 when some nets already have
+wires, and in that mode a pass rips up and routes only nets that had no wires when the router started: here the
+ECO's 460 changed nets. From pass 3 on it reworks every region with a violation, which on this top is the whole
+middle channel. So COWES_GEMV_FAIRNESS_ROUTE_PASSES, the last pass counted from 0, now defaults to 2, the three
+passes of the first kind; run 47's attempt had one.
+
+Run 48: both levels from an empty build folder
+----------------------------------------------
+
+A new machine, an empty build folder, commit 39de1df.
+
+- The partition through its layout repair stage and views on 10 threads, 20:13 to 22:10. Its whole sign-off: ``SIGNOFF
+  PASS lane_bank: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults``. Setup +46.216 ps, hold
+  +7.057 ps at FF, 39.555 mW, cell area 5,491.53 um2 and 165,089 um of wire, each equal to run 46's in
+  runs/signoff.csv; the item ``record``, which compares them, passed (18 of 18).
+- CI from a fresh clone with an empty HOME at commit 39de1df, on 3 threads beside the top's run: ``ci: 13 passed, 0
+  failed`` (23:09 to about 23:40).
+- The top on 12 threads, 22:12 to 01:10, on that partition: 58,905 violations after the detailed route's first
+  pass and 16,494 after its second, setup -251.30 ps and TNS -7,689.35 ps in the finish report, the same figures as
+  run 47 (the layouts were not compared otherwise). Its whole sign-off was not run again in this session; run 47's at
+  commit 3f1f6e2 (record 030) is the top's latest.
+- ``make cowes_gemv-fairness`` on run 48's top, with the three incremental passes and the new open-net check, started
+  at 01:10 on 13 threads, with ``make targets-cowes_gemv`` beside it. The edit gave ``fairness: 256 logic cells
+  removed, 264 added, 8 idle buffers removed, 136 nets emptied, 460 nets changed``, as on run 47; the route's result
+  is not in this record.
+- ``make targets-cowes_gemv`` on run 48's top failed on the routing cuts alone: SLVT share 21.5%, channels 11.772 and
+  11.880 um, bands, outline 619.974 x 300.780 um (2.06:1), pin groups and layers pass; the middle channel at the
+  cluster's west and east edges carries 404 and 517 nets, 142% and 182% of its 306 usable tracks against 80%, and the
+  bands' centres 75% and 78%.
+
+Not run
+-------
+
+- ``make signoff`` as a whole: its parts were run one by one as listed above, and the top's and the ECO's whole
+  sign-offs, ``make flat-timing`` and ``make scan-shift`` were not run on run 48.
