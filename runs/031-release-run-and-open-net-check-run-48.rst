@@ -78,9 +78,14 @@ A new machine, an empty build folder, commit 39de1df.
   11.880 um, bands, outline 619.974 x 300.780 um (2.06:1), pin groups and layers pass; the middle channel at the
   cluster's west and east edges carries 404 and 517 nets, 142% and 182% of its 306 usable tracks against 80%, and the
   bands' centres 75% and 78%.
+- ``make flat-timing`` on run 48's top with its eight partitions (commit b452102, 2 threads, beside the ECO), against
+  run 46's: functional mode at SS setup -384.6 ps (TNS -18,013.3 ps; run 46 -287.4 ps), hold -8.2 ps (-4.7); at FF
+  setup +38.0 ps, hold -51.1 ps (TNS -12,815.4 ps; run 46 -50.3 ps); shift mode setup met at both corners, hold
+  -8.2 ps at SS and -51.1 ps at FF. Flat clock insertion 724.6 ps and skew 139.4 ps at SS, 494.8 ps and 114.9 ps at
+  FF, against 595 ps and 100 ps.
 
 Not run
 -------
 
 - ``make signoff`` as a whole: its parts were run one by one as listed above, and the top's and the ECO's whole
-  sign-offs, ``make flat-timing`` and ``make scan-shift`` were not run on run 48.
+  sign-offs and ``make scan-shift`` were not run on run 48.

@@ -13,19 +13,19 @@ The RTL is the functional revision of commits 1fdd9a9 and f84feb3 (record 029). 
 - The partition `lane_bank` is signed off: `SIGNOFF PASS lane_bank: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults` on run 48 (whole run at commit 39de1df, rebuilt from an empty build folder, record 031), with every figure equal to run 46's in runs/signoff.csv. Setup +46.2 ps at SS, hold +7.1 ps, 39.56 mW on the workload, IR drop 1.13% (VDD) and 1.15% (VSS).
 - The top `cowes_gemv` is routed and streamed to GDS but not signed off. Run 47's whole sign-off at commit 3f1f6e2 ended `SIGNOFF OPEN cowes_gemv (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical` (record 030). Setup is -251.3 ps at SS (130 endpoints, the grant loop's compare in the middle channel), hold -51.1 ps at FF (511 endpoints); the detailed route's two passes leave 16,494 violations (3,967 shorts in sign-off's routing check, no open), nearly all in the 12 um middle channel where the arbitration cluster's wiring needs 142% and 180% of the usable tracks (run 46); LVS traces 484 shorts, one of them VDD to VSS; 959 pins are over the slew limit at SS; VDD drops 3.11% (5.96% in run 46) and VSS 3.03% against 1.5%. Power on the workload is 329.1 mW with the partitions counted.
 
-The bench figures come from commit 3f1f6e2 (`make bench`, 12 of 12 runs, and the bench, coverage and mutants checks of run 47's whole sign-off at the same commit: 16, 3 and 2 items pass, 30 of 30 and 20 of 20 mutants caught, 1 set aside by rule). The fairness revision's figures are those of records 030 and 031. Figures of runs before 47 are in runs/runs.rst and the records. `make signoff` has not been run as a whole since its change in commit 20f09bd: in run 48 its parts were run one by one (the partition's build and whole sign-off, the top's build, `make targets-cowes_gemv`, which fails on the middle channel's routing cuts, 142% and 182%), and the top's and the fairness revision's whole sign-offs, `make flat-timing` and `make scan-shift` were not run on run 48 (record 031).
+The bench figures come from commit 3f1f6e2 (`make bench`, 12 of 12 runs, and the bench, coverage and mutants checks of run 47's whole sign-off at the same commit: 16, 3 and 2 items pass, 30 of 30 and 20 of 20 mutants caught, 1 set aside by rule). The fairness revision's figures are those of records 030 and 031. Figures of runs before 47 are in runs/runs.rst and the records. `make signoff` has not been run as a whole since its change in commit 20f09bd: in run 48 its parts were run one by one (the partition's build and whole sign-off, the top's build, `make targets-cowes_gemv`, which fails on the middle channel's routing cuts, 142% and 182%), `make flat-timing` was run on run 48's top, and the top's and the fairness revision's whole sign-offs and `make scan-shift` were not run on run 48 (record 031).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +46.2 ps in sign-off; cowes_gemv -251.3 ps in sign-off (-14.0 ps at TT, met at FF); make flat-timing -287.4 ps on run 46 | 46, 47 |
-| hold at FF | no violation | lane_bank +7.1 ps in sign-off; cowes_gemv -51.1 ps in sign-off (-24.1 ps at SS, -33.9 ps at TT); make flat-timing -50.3 ps on run 46 | 46, 47 |
+| `core_clk` setup at SS, 5% OCV, 28 ps | 1176 ps period | lane_bank +46.2 ps in sign-off; cowes_gemv -251.3 ps in sign-off (-14.0 ps at TT, met at FF); make flat-timing -384.6 ps on run 48 | 46, 47, 48 |
+| hold at FF | no violation | lane_bank +7.1 ps in sign-off; cowes_gemv -51.1 ps in sign-off (-24.1 ps at SS, -33.9 ps at TT); make flat-timing -51.1 ps on run 48 | 46, 47, 48 |
 | down-projection cycles x columns | at most 16,386 | 4,096 x 4 = 16,384 | bench workload |
 | hit latency | at most 10 cycles | 9 | bench workload |
 | SLVT share | at most 28% per level | lane_bank 0.5% routed (runs 28 and 33); cowes_gemv 21.5% routed (make targets-cowes_gemv) | 28, 46 |
 | outline | about 2:1 | 620.0 x 300.8 um, 2.06:1 | 46 |
 | channels | at most 12 um | 11.77 um between columns, 11.88 um in the middle | 46 |
 | routing cuts | at most 80% of usable tracks | bands' centres 75% and 78%; middle channel at the cluster's edges 142% and 182% | 48 |
-| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS (run 28); routed top with its partitions 729.6 ps and 143.1 ps at SS, 498.3 ps and 115.7 ps at FF (make flat-timing) | 28, 46 |
+| clock insertion and skew, flat | 595 ps and 100 ps | partition alone 281.6 ps and 40.7 ps at SS (run 28); routed top with its partitions 724.6 ps and 139.4 ps at SS, 494.8 ps and 114.9 ps at FF (make flat-timing on run 48) | 28, 48 |
 | static IR drop | 3% in all, 1.5% per level | lane_bank 1.13% (VDD) and 1.15% (VSS) in sign-off; cowes_gemv with its partitions counted 3.11% (VDD, central vertical channel) and 3.03% (VSS, u_part7) | 46, 47 |
 | power on the workload | | lane_bank 39.56 mW at TT; cowes_gemv 329.1 mW with its eight partitions | 46, 47 |
 | cells (estimates) | 26,000 and 18,000 | 33,122 and 49,325 at synthesis, the corrected planned sizes | 46 |
@@ -47,7 +47,7 @@ Closed:
 - the project's own checks, each seen to fail on a bad input: floorplan and target checks (`make targets-selftest`), flat timing with flat clock insertion and skew (`make flat-timing`), scan shift through every chain (`make scan-shift`), the four-state reset run (`make fourstate`), the Vt-mix check (`make checks-selftest`) and the open-net check of the top's ECO stages (`make open-nets-selftest`, on the flow's example block gcd)
 
 Open, each with its figure in signoff/pending:
-- the top's routing in the middle channel and what follows from it (run 47): 16,494 violations after two passes, drc (23 of 26 judged items fail), 484 LVS shorts, setup -251.3 ps, hold -51.1 ps at FF, 959 slew pins, clock-pin slew 81.1 ps against 60 on 35 pins, and on run 46 flat clock insertion 729.6 ps and skew 143.1 ps at SS; the structural cause is the arbitration cluster's wiring across the middle channel (routing-cuts), and the next change is to the cluster's shape in the floorplan
+- the top's routing in the middle channel and what follows from it (run 47): 16,494 violations after two passes, drc (23 of 26 judged items fail), 484 LVS shorts, setup -251.3 ps, hold -51.1 ps at FF, 959 slew pins, clock-pin slew 81.1 ps against 60 on 35 pins, and on run 48 flat clock insertion 724.6 ps and skew 139.4 ps at SS; the structural cause is the arbitration cluster's wiring across the middle channel (routing-cuts), and the next change is to the cluster's shape in the floorplan
 - the top's IR drop: 3.11% on VDD, in the central vertical channel, whose VDD strap on M7 has no feed point, and 3.03% on VSS inside u_part7, against 1.5% per level
 - the cluster's shape: three placement-region trials failed at placement (record 030), so the placer needs another means
 - the partition's own clock budget of the plan (241.7 ps against 190 ps, run 28)
