@@ -83,9 +83,11 @@ A new machine, an empty build folder, commit 39de1df.
   setup +38.0 ps, hold -51.1 ps (TNS -12,815.4 ps; run 46 -50.3 ps); shift mode setup met at both corners, hold
   -8.2 ps at SS and -51.1 ps at FF. Flat clock insertion 724.6 ps and skew 139.4 ps at SS, 494.8 ps and 114.9 ps at
   FF, against 595 ps and 100 ps.
+- ``make scan-shift`` on run 48's finished databases: ``scan_shift: PASS, lane_bank in 69 s`` (4 chains) and
+  ``scan_shift: PASS, cowes_gemv in 599 s`` (5 chains, the longest 15,419 flops).
 
 Not run
 -------
 
 - ``make signoff`` as a whole: its parts were run one by one as listed above, and the top's and the ECO's whole
-  sign-offs and ``make scan-shift`` were not run on run 48.
+  sign-offs were not run on run 48.
