@@ -82,4 +82,4 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its supply pins on M7 s
 Not yet done
 ------------
 
-The top is routed but not signed off. make builds the partition's Liberty and LEF (``make lane_bank-views``), but no Liberty or LEF of the top, and no make target builds the top's hand-off views listed above. The second revision, the fairness ECO of the bank arbiters' round-robin pointer, is described in the specification, section Fairness revision. Its ECO on the layout is ``make cowes_gemv-fairness``, judged by ``signoff/cowes_gemv_eco.toml``, and it has no finished layout yet (records 030 and 031 in runs/). Every figure in these notes is a budget or a plan, not a result.
+The top is routed but not signed off. make builds the partition's Liberty and LEF (``make lane_bank-views``), but no Liberty or LEF of the top, and no make target builds the top's hand-off views listed above. The second revision, the fairness ECO of the bank arbiters' round-robin pointer, is described in the specification, section Fairness revision. Its ECO on the layout is ``make cowes_gemv-fairness``, judged by ``signoff/cowes_gemv_eco.toml``, and its layout on run 48's top misses setup by far more than the top does (record 031 in runs/), so it is not delivered. Every figure in these notes is a budget or a plan, not a result.

@@ -70,10 +70,8 @@ A new machine, an empty build folder, commit 39de1df.
   pass and 16,494 after its second, setup -251.30 ps and TNS -7,689.35 ps in the finish report, the same figures as
   run 47 (the layouts were not compared otherwise). Its whole sign-off was not run again in this session; run 47's at
   commit 3f1f6e2 (record 030) is the top's latest.
-- ``make cowes_gemv-fairness`` on run 48's top, with the three incremental passes and the new open-net check, started
-  at 01:10 on 13 threads, with ``make targets-cowes_gemv`` beside it. The edit gave ``fairness: 256 logic cells
-  removed, 264 added, 8 idle buffers removed, 136 nets emptied, 460 nets changed``, as on run 47; the route's result
-  is not in this record.
+- ``make cowes_gemv-fairness`` on run 48's top, with the three incremental passes and the new open-net check, 13
+  threads, 01:10 to 02:43, finished with a layout and GDS (below).
 - ``make targets-cowes_gemv`` on run 48's top failed on the routing cuts alone: SLVT share 21.5%, channels 11.772 and
   11.880 um, bands, outline 619.974 x 300.780 um (2.06:1), pin groups and layers pass; the middle channel at the
   cluster's west and east edges carries 404 and 517 nets, 142% and 182% of its 306 usable tracks against 80%, and the
@@ -86,8 +84,63 @@ A new machine, an empty build folder, commit 39de1df.
 - ``make scan-shift`` on run 48's finished databases: ``scan_shift: PASS, lane_bank in 69 s`` (4 chains) and
   ``scan_shift: PASS, cowes_gemv in 599 s`` (5 chains, the longest 15,419 flops).
 
+The fairness ECO on run 48's top
+--------------------------------
+
+The edit gave ``fairness: 256 logic cells removed, 264 added, 8 idle buffers removed, 136 nets emptied, 460 nets
+changed``, as on run 47. The router's three passes left 25,610, 17,136 and 16,759 violations (the top's own route
+left 16,494), the flow's final report took 14 min 21 s, and the open-net check read ``open nets: none``. Its log also
+holds 479 warnings ``STA-0101 object 'NULL' not found``: on gcd the same warning comes from the clock tree's dummy
+loads (``clkload0/Y`` and the like), outputs with no net, which the check leaves out by design.
+
+The finish report against the top's (run 48):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top
+     - fairness ECO
+   * - setup at SS (TNS)
+     - -251.3 ps (-7,689 ps)
+     - -1,735.1 ps (-193,190 ps)
+   * - setup endpoints failing
+     - 130
+     - 430
+   * - hold (TNS)
+     - -44.5 ps (-8,703 ps)
+     - -45.9 ps (-8,937 ps)
+   * - pins over the slew limit, over the capacitance limit
+     - 959, 1
+     - 1,151, 19
+   * - design area
+     - 136,443 um2
+     - 136,444 um2
+
+The worst path runs from bank 0's pointer flop ``first[6]`` through the arbiter's grant logic to
+``u_arb_cluster/merged[7]``, driven by an AND3x1 at (313.5, 153.9) um in the middle channel with 146 fF of load and a
+slew of 1.41 ns, and reaches ``g_bank[0].u_arbiter/cmd_lanes[7]`` at D after 1.66 ns of wire. That net is what the
+edit takes as the served bit (the root net of cmd_lanes' D). A query of the ECO's database found its six pins: the
+driver, three patched pointer cells within 2.5 um of it, the cmd_lanes flop 46 um west and an OR5. Having gained
+pins, the net lost its wire and was routed again in the channel: its extracted capacitance is 143.3 fF in the ECO's
+SPEF against 16.3 fF in the top's. So the new cells stand where they should, and it is the new wire through the
+congested channel that misses. The next step is a repair of the changed nets' drive before the route (a buffer on
+each served bit next to its driver, or repair_design on the changed nets), judged at the ECO's global route; it was
+not started in this session.
+
+Part of sign-off on the ECO's layout, ``signoff run signoff/cowes_gemv_eco.toml --only
+lock,design,equiv,frozen,routing,lvs,parasitics,corners,slack -j 8`` (commit a34ea2a, from 02:43):
+
+- lock, design, equiv (6 of 6, 79 s, against the patched synthesis), frozen (7 of 7, 420 s, the pointers' cells
+  excepted), parasitics (3 of 3) and corners (11 of 11) pass.
+- lvs fails on 484 shorts, the top's own count and its VDD to VSS short among them; no open.
+- slack fails: setup -1.7351 ns at SS (430 of 22,669 endpoints), -1.2481 ns at TT and -1.0526 ns at FF, each
+  ending at ``g_bank[0].u_arbiter/cmd_lanes[7]`` at D; hold -23.5 ps at SS, -33.3 ps at TT and -52.5 ps at FF (514
+  endpoints), the top's hold paths.
+- routing had not ended when this record was written.
+
 Not run
 -------
 
 - ``make signoff`` as a whole: its parts were run one by one as listed above, and the top's and the ECO's whole
-  sign-offs were not run on run 48.
+  sign-offs were not run on run 48; of the ECO's, only the items listed above.

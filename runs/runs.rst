@@ -556,3 +556,13 @@ Every run that decided something, in order. Slack is at the slow corner (SS, 0.6
      - 16,494 (router)
      - 136,443 (design area, finish)
      - 031-release-run-and-open-net-check-run-48.rst
+   * - 48
+     - cowes_gemv, fairness ECO
+     - make cowes_gemv-fairness on run 48's top (commit 39de1df, 13 threads, 01:10 to 02:43): the same edit as on run 47, three incremental detailed-route passes (25,610, 17,136, 16,759), final report, no open net, GDS; sign-off's equiv and frozen pass; setup -1,735.1 ps through the rerouted served bits in the middle channel (record 031)
+     - -1,735.1 (finish report)
+     - -193,190 (finish report)
+     - -45.9 (finish report)
+     -
+     - 16,759 (router)
+     - 136,444 (design area, finish)
+     - 031-release-run-and-open-net-check-run-48.rst
