@@ -93,6 +93,9 @@ left 16,494), the flow's final report took 14 min 21 s, and the open-net check r
 holds 479 warnings ``STA-0101 object 'NULL' not found``: on gcd the same warning comes from the clock tree's dummy
 loads (``clkload0/Y`` and the like), outputs with no net, which the check leaves out by design.
 
+runs/cowes_gemv_fairness_run48.png is M1 to M7 of the ECO's GDS with the partitions merged (scripts/gds_picture.py,
+800 pixels); at that scale it does not differ from run 47's picture of the top.
+
 The finish report against the top's (run 48):
 
 .. list-table::
