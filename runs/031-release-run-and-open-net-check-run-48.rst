@@ -140,7 +140,9 @@ lock,design,equiv,frozen,routing,lvs,parasitics,corners,slack -j 8`` (commit a34
 - slack fails: setup -1.7351 ns at SS (430 of 22,669 endpoints), -1.2481 ns at TT and -1.0526 ns at FF, each
   ending at ``g_bank[0].u_arbiter/cmd_lanes[7]`` at D; hold -23.5 ps at SS, -33.3 ps at TT and -52.5 ps at FF (514
   endpoints), the top's hold paths.
-- routing had not ended when this record was written.
+- routing fails, 4 of 45 items (3,358 s), with 19,473 rule markers, among them Cut_Short on V2 to V4 in the middle
+  channel (y 145 to 151 um). The run ended ``SIGNOFF FAIL cowes_gemv_eco (not signed off): 6 passed; failed:
+  routing, lvs, slack``, the rest not run.
 
 Not run
 -------

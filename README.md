@@ -13,7 +13,7 @@ The RTL is the functional revision of commits 1fdd9a9 and f84feb3 (record 029). 
 - The partition `lane_bank` is signed off: `SIGNOFF PASS lane_bank: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults` on run 48 (whole run at commit 39de1df, rebuilt from an empty build folder, record 031), with every figure equal to run 46's in runs/signoff.csv. Setup +46.2 ps at SS, hold +7.1 ps, 39.56 mW on the workload, IR drop 1.13% (VDD) and 1.15% (VSS).
 - The top `cowes_gemv` is routed and streamed to GDS but not signed off. Run 47's whole sign-off at commit 3f1f6e2 ended `SIGNOFF OPEN cowes_gemv (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical` (record 030). Setup is -251.3 ps at SS (130 endpoints, the grant loop's compare in the middle channel), hold -51.1 ps at FF (511 endpoints); the detailed route's two passes leave 16,494 violations (3,967 shorts in sign-off's routing check, no open), nearly all in the 12 um middle channel where the arbitration cluster's wiring needs 142% and 180% of the usable tracks (run 46); LVS traces 484 shorts, one of them VDD to VSS; 959 pins are over the slew limit at SS; VDD drops 3.11% (5.96% in run 46) and VSS 3.03% against 1.5%. Power on the workload is 329.1 mW with the partitions counted.
 
-The bench figures come from commit 3f1f6e2 (`make bench`, 12 of 12 runs, and the bench, coverage and mutants checks of run 47's whole sign-off at the same commit: 16, 3 and 2 items pass, 30 of 30 and 20 of 20 mutants caught, 1 set aside by rule). The fairness revision's figures are those of records 030 and 031. Figures of runs before 47 are in runs/runs.rst and the records. `make signoff` has not been run as a whole since its change in commit 20f09bd: in run 48 its parts were run one by one (the partition's build and whole sign-off, the top's build, `make targets-cowes_gemv`, which fails on the middle channel's routing cuts, 142% and 182%), `make flat-timing` and `make scan-shift` (both levels pass) were run on run 48, and the top's and the fairness revision's whole sign-offs were not run on run 48; of the latter, lock, design, equiv and frozen were run and pass (record 031).
+The bench figures come from commit 3f1f6e2 (`make bench`, 12 of 12 runs, and the bench, coverage and mutants checks of run 47's whole sign-off at the same commit: 16, 3 and 2 items pass, 30 of 30 and 20 of 20 mutants caught, 1 set aside by rule). The fairness revision's figures are those of records 030 and 031. Figures of runs before 47 are in runs/runs.rst and the records. `make signoff` has not been run as a whole since its change in commit 20f09bd: in run 48 its parts were run one by one (the partition's build and whole sign-off, the top's build, `make targets-cowes_gemv`, which fails on the middle channel's routing cuts, 142% and 182%), `make flat-timing` and `make scan-shift` (both levels pass) were run on run 48, and the top's and the fairness revision's whole sign-offs were not run on run 48; of the latter, nine checks were run: lock, design, equiv, frozen, parasitics and corners pass, routing, lvs and slack fail (record 031).
 
 | target | limit | measured | run |
 |---|---|---|---|
